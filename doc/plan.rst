@@ -1,0 +1,308 @@
+Hear-Net design plan
+====================
+
+Hear-Net watches the echo path of a full-duplex coax node and decides when the echo canceller's coefficients should be replaced.
+A shadow filter adapts beside the canceller in every one of the 64 subbands.
+When the shadow's residual beats the canceller's own residual by a set margin for enough consecutive blocks, the block copies the shadow coefficients across the coefficient port.
+It also restarts adaptation with a large step when the echo path seems to change.
+
+The block is one flat level, ``hearnet``, in IHP SG13G2 at 153.6 MHz (clk_line, 6.51 ns), with 14 SRAMs.
+This document is the specification of its function and implementation.
+What is seen at the ports and registers is in the interface document, and this one refers to it for port behaviour.
+
+Data flow
+---------
+
+Samples arrive at most one every two cycles, in subband order, so a subband comes back every 128 cycles.
+The block works in slots of two cycles on a free-running phase.
+In a slot's first cycle (phase 0) every memory is read, and in its second cycle (phase 1) every memory may be written.
+A sample that is accepted on the wrong phase waits one cycle in a one-entry buffer.
+Each memory therefore sees at most one read and one write per slot, and a single-port macro is enough.
+No pipeline is longer than 100 cycles, so a subband's row is always written back long before the subband is read again, and nothing needs a bypass.
+
+.. list-table:: Units
+   :header-rows: 1
+
+   * - Unit
+     - Module
+     - Memories
+     - Job
+   * - input capture and history
+     - hn_capture
+     - hist0..2
+     - input registers, input rules, frame and block counters, history, memory clearing
+   * - shadow filter array
+     - hn_shadow, hn_mult_bank, hn_nlms_norm
+     - coef0..4
+     - FIR, error, NLMS update on one bank of 4·TAPS real multipliers
+   * - statistics
+     - hn_stats
+     - stat0..3, resid0..1
+     - leaky energies, sign cross-correlation, block sums, 16-block residual history
+   * - decision and retraining
+     - hn_decide
+     -
+     - win counting, swap marks, retrain triggers, step-size schedule
+   * - swap engine
+     - hn_swap
+     -
+     - coefficient port, marks, two-row buffer
+   * - register ring
+     - hn_ring_node, hn_regs
+     -
+     - ring protocol on clk_ring, register file on clk_line, crossing
+   * - wrappers
+     - hn_sram_64x64, hn_sram_256x64, hn_clock_gate, hn_sync, hn_reset_sync, hn_clock_mux
+     -
+     - the only modules that hold kit cells and macros
+
+Arithmetic
+----------
+
+All values are two's complement integers unless called unsigned.
+``a >> n`` is an arithmetic shift right (rounding towards minus infinity), and ``sat_N(v)`` clamps v to the range of an N-bit signed number.
+A complex value has a real part (I) and an imaginary part (Q).
+In the notation below x is the reference, d the received signal and r the active residual, all complex with 12-bit parts.
+TAPS is the number of shadow taps (8).
+
+History window
+~~~~~~~~~~~~~~
+
+A history row holds eight reference samples of one subband, 24 bits each as {I, Q}.
+Field j occupies row bits 24j+23 to 24j.
+All samples of a frame are written at the same field, the history pointer hptr.
+hptr is a 3-bit counter that is 7 after reset and advances by one (wrapping at 8) at every accepted subband-0 sample, before that sample is written.
+It is never reloaded by a block start, a resynchronisation or a change of BLOCK_FRAMES.
+
+For sample n of a subband, the window is x(n), x(n-1), ..., x(n-7), where x(n) is the new sample and x(n-k) is field (hptr - k) mod 8 of the row read before the write.
+The new sample then replaces field hptr, which held x(n-8).
+After memory clearing every field is zero.
+
+FIR and error
+~~~~~~~~~~~~~
+
+The shadow coefficients of a subband are W(0) to W(TAPS-1), complex with 18-bit parts and 16 fractional bits.
+
+::
+
+   accI = sum over k of ( W(k).I * x(n-k).I - W(k).Q * x(n-k).Q )
+   accQ = sum over k of ( W(k).I * x(n-k).Q + W(k).Q * x(n-k).I )
+   y    = (acc + 2^15) >> 16             each part
+   e    = sat_12(d - y)                  each part
+
+e is the shadow residual.
+It feeds both the statistics and the update.
+
+Reference power and normalisation
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each subband keeps a 24-bit unsigned running reference power P.
+
+::
+
+   p     = x(n).I^2 + x(n).Q^2                      (unsigned, at most 2^23)
+   P'    = P - (P >> 3) + (p >> 3)                 new P, stored
+   Q     = P' + 2^16                               regularised power
+   m     = index of the highest set bit of Q       (16 to 24)
+   f     = (Q >> (m - 4)) & 15                     four bits below the leading one
+   R     = floor(65536 / (33 + 2 f))               1040 to 1985, a 16-entry table
+   sh    = m + step - 16                           0 to 23
+
+R times 2^-(m+11) approximates 1/Q within 3%, so no divider is needed.
+step is the subband's step-size exponent (0 to 15), and a larger step means slower adaptation.
+
+Update
+~~~~~~
+
+::
+
+   g     = sat_18((e * R + round) >> sh)           each part; round = 2^(sh-1) when sh > 0, else 0
+   dI(k) = (g.I * x(n-k).I + g.Q * x(n-k).Q + 2^13) >> 14
+   dQ(k) = (g.Q * x(n-k).I - g.I * x(n-k).Q + 2^13) >> 14
+   W'(k) = sat_18(W(k) + d(k))                     each part, when ADAPT_EN is 1
+   W'(k) = W(k)                                    when ADAPT_EN is 0
+
+This is the NLMS step W += mu · e · conj(x) / (8 Q) with mu = 2^-step, scaled to the stored format.
+The FIR products and the update products both multiply an 18-bit operand (W or g) by a 12-bit operand (a reference part), so one bank of 4·TAPS multipliers of 18 by 12 bits serves both.
+The bank works on the FIR of one sample in a slot's first cycle and on the update of an earlier sample in the slot's second cycle.
+
+With ADAPT_EN at 0 the FIR, the error, P and the step schedule go on as usual and the taps are written back unchanged, so the shadow is still measured correctly.
+Only registers that serve the update alone are gated.
+
+The row written back carries P', the new step (see Decision) and the new taps.
+
+Statistics
+~~~~~~~~~~
+
+For each accepted sample, with e from the FIR above:
+
+::
+
+   u(v)   = (v.I^2 + v.Q^2) >> 8                   for v in x(n), d, r, e; at most 2^15
+   L(v)  <= L(v) - (L(v) >> 4) + u(v)              20-bit unsigned leaky energies
+   s(l)   = sgn(r.I, x(n-l).I) + sgn(r.Q, x(n-l).Q)   for lags l = 0..7
+            where sgn(a, b) is +1 when a and b have the same sign bit, else -1
+   c(l)  <= c(l) - (c(l) >> 4) + 8 s(l)            10-bit signed, lags 0..7
+   S_act <= (first ? 0 : S_act) + (u(r) >> 2)      20-bit block sums
+   S_sh  <= (first ? 0 : S_sh)  + (u(e) >> 2)
+
+first is 1 for the subband's sample in the block's first frame.
+None of these can overflow its width, so no saturation is needed.
+
+At the subband's sample in the block's last frame (a block-end sample), after the updates above:
+
+::
+
+   F_act = min(S_act >> 3, 65535)                  16-bit block residual energies
+   F_sh  = min(S_sh >> 3, 65535)
+   old_act, old_sh = the fields written 16 blocks ago (0 after clearing)
+   mean  = H_act >> 4                              H_act before this block's update
+   H_act <= H_act + F_act - old_act                21-bit sums of the last 16 blocks
+   H_sh  <= H_sh + F_sh - old_sh
+   F_act, F_sh replace old_act and old_sh in resid0 and resid1
+
+The residual history is addressed by the block number b (counted from 0 at the first block after reset) modulo 16, and holds four subbands per 64-bit word.
+The address is {b mod 16, subband bits 5:2}, and the subband's field is bits 16·(subband mod 4)+15 to 16·(subband mod 4).
+
+Statistics row
+~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 19:0
+     - L(x), reference energy
+   * - 39:20
+     - L(d), received energy
+   * - 59:40
+     - L(r), active residual energy
+   * - 79:60
+     - L(e), shadow residual energy
+   * - 159:80
+     - c(0) to c(7), c(l) at bits 80+10l+9 to 80+10l
+   * - 179:160
+     - S_act
+   * - 199:180
+     - S_sh
+   * - 220:200
+     - H_act
+   * - 241:221
+     - H_sh
+   * - 245:242
+     - win count
+   * - 246
+     - corr_high
+   * - 255:247
+     - zero
+
+stat0 holds bits 63:0, stat1 bits 127:64, and so on.
+
+Decision
+~~~~~~~~
+
+A decision is made at each block-end sample, with the DECIDE and STEP values copied at the block's first sample.
+
+::
+
+   win       = S_sh * (16 + MARGIN) < S_act * 16
+   jump      = (b >= 16) and (F_act > (mean << JUMP_SHIFT))
+   cmax      = largest |c(l)| over l = 0..7, after this sample's update
+   rise      = (cmax >= CORR_THRESH) and not corr_high
+   corr_high <= (cmax >= CORR_THRESH)
+   retrain   = jump or rise
+
+If retrain is 1, the win count is cleared, step becomes STEP_FAST, and the subband's mark is cancelled.
+Otherwise step moves one towards STEP_SLOW (up by one if below it, down by one if above it).
+Then, if win is 1, the win count goes up by one, and when it reaches SWAP_BLOCKS (0 acts as 1) the subband is marked and the count is cleared.
+If win is 0, the win count is cleared and the subband's mark is cancelled.
+Samples other than block-end samples leave step and the win count as they are.
+
+The jump test needs 16 blocks of history, so it is off in the first 16 blocks after reset.
+After clearing, step is 0, so the first blocks adapt fast and then settle at STEP_SLOW.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Memory
+     - Macro
+     - Address
+     - Contents
+     - Bit mask
+   * - hist0..2
+     - 64x64
+     - subband
+     - history row bits 63:0, 127:64, 191:128
+     - the 24-bit field at hptr
+   * - coef0..4
+     - 64x64
+     - subband
+     - coefficient row bits 63:0 to 319:256
+     - all ones
+   * - stat0..3
+     - 64x64
+     - subband
+     - statistics row bits 63:0 to 255:192
+     - all ones
+   * - resid0, resid1
+     - 256x64
+     - {b mod 16, subband 5:2}
+     - F_act, F_sh of four subbands
+     - the subband's 16-bit field
+
+The coefficient row holds tap k at bits 36k+35 to 36k, as {Q, I} with I in the lower 18 bits, for k below TAPS.
+Bits 311:288 hold P and bits 315:312 hold step.
+Other bits are written as zero.
+
+After rst_line_n is released, the block spends 256 cycles clearing.
+Every memory is written with zeros at every address, one write per cycle (no reads), using the low address bits of one 8-bit counter.
+
+Unit interfaces
+---------------
+
+Internal timing is counted from S, the phase-0 cycle in which a sample's slot presents its read address to the memories.
+Every memory address, data, mask and control input is driven straight from a register beside the macro, and every DOUT bit goes straight into a register.
+A value is said to be valid at S+k when it is the output of a register during cycle S+k.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Signals
+     - From, to
+     - Valid at
+     - Content
+   * - clearing, clear_addr[7:0]
+     - capture, all memory owners
+     - level
+     - memory clearing in progress and the address to clear
+   * - evt_valid, evt_sub[5:0], evt_ref, evt_rx, evt_res [23:0], evt_first, evt_last, evt_block_start, evt_block_end, evt_blk[3:0], evt_hist_full
+     - capture, all
+     - S-1, one cycle
+     - the accepted sample, first or last frame of its block, block start (subband 0, first frame), block end (subband 63, last frame), block number mod 16, 16 blocks done
+   * - win_valid, win_x[191:0]
+     - capture, shadow and statistics
+     - S+3, held for the slot
+     - the window, x(n-k) at bits 24k+23 to 24k as {I, Q}
+   * - sh_valid, sh_res[23:0]
+     - shadow, statistics
+     - S+8
+     - e as {I, Q}
+   * - dec_valid, dec_retrain, dec_decay, dec_mark, dec_cancel, dec_step_fast[3:0], dec_step_slow[3:0]
+     - decide, shadow and swap
+     - S+11
+     - the sample's decision (only block-end samples carry actions) and the copied step limits
+   * - st_wb_valid, st_wb_sub, st_wb_row[255:0]
+     - statistics, registers
+     - S+11
+     - the statistics row being written back
+   * - wb_valid, wb_sub, wb_row[TAPS·36-1:0]
+     - shadow, swap
+     - S+13
+     - the coefficient taps being written back
+
+The accepted sample's evt_valid comes three or four cycles after the cycle in which it was on the port, so the coefficient write-back (S+13) lands at most 17 cycles after arrival.
+The swap engine takes a marked row from wb_row at S+13 and can offer its first beat at S+14, at most 18 cycles after the sample was on the port.
