@@ -304,5 +304,171 @@ A value is said to be valid at S+k when it is the output of a register during cy
      - S+13
      - the coefficient taps being written back
 
-The accepted sample's evt_valid comes three or four cycles after the cycle in which it was on the port, so the coefficient write-back (S+13) lands at most 17 cycles after arrival.
+The accepted sample's evt_valid comes two or three cycles after the cycle in which it was on the port (input register, rule check, and one cycle in the buffer on the wrong phase), so the coefficient write-back (S+13) lands at most 17 cycles after arrival.
 The swap engine takes a marked row from wb_row at S+13 and can offer its first beat at S+14, at most 18 cycles after the sample was on the port.
+
+Clocks and modes
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Period
+     - Source
+     - Registers
+   * - clk_line
+     - 6.51 ns
+     - port at the southwest corner, through u_clk_line_mux
+     - almost all, and the 14 SRAMs
+   * - clk_ring
+     - 40 ns
+     - port beside it, through u_clk_ring_mux
+     - the ring node and its synchronisers
+   * - clk_scan
+     - 40 ns
+     - port beside them
+     - both trees in scan shift
+
+The block has two modes.
+In func, test_mode and scan_en are low, and clk_line and clk_ring are asynchronous to each other.
+Every path between them is a listed crossing: two-stage synchronisers carry the request and acknowledge toggles and the other domain's reset, and the payload is held in registers that the toggles qualify.
+The constraints bound each crossing with a maximum delay of 6.0 ns, one clk_line period less a margin, and drop its hold check.
+In shift, test_mode and scan_en are high, and clk_scan drives both trees through the two clock muxes.
+Because one clock then drives both trees, the clk_ring tree is built to the insertion delay of clk_line within 0.3 ns.
+A short ring tree would clock the ring's port registers about 2 ns before clk_scan's mean arrival, outside the 1.2 ns that sign-off allows for port registers at a 40 ns period, and every ring-to-line path would need hold buffers in shift mode.
+
+Clock gates (hn_clock_gate on the kit's sg13g2_slgcp_1, test enable on scan_en) gate the slot-enabled pipeline registers of the shadow array and the statistics, and the registers that serve only the update when ADAPT_EN is 0.
+The coefficient memories' interface registers and the slot timing stay outside the adaptation gate, because the swap engine and memory clearing need them with adaptation off.
+
+Resets
+------
+
+Each domain has its own reset, asserted asynchronously and released through hn_reset_sync, which test_mode bypasses.
+Each reset is also synchronised into the other domain.
+The receiving side uses that copy to block requests and to realign the request and acknowledge toggles, and the request path is one stage longer than the reset copy, so a reset of one side never looks like a new request or a finished one on the other.
+Payload registers of the crossing have no reset.
+The outcome of each reset alone is given in the interface document (Resets).
+
+Timing budgets
+--------------
+
+Setup is met at the slow corner (1.08 V, 125 C) and hold at every corner, with 5% OCV, 0.2 ns setup uncertainty and 50 ps hold uncertainty.
+Port delays count from the mean clock arrival at the registers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Interface
+     - Mode
+     - Input delay
+     - Output delay
+   * - sb_*
+     - func
+     - 2.6 ns
+     -
+   * - coef_ready, coef_*
+     - func
+     - 3.4 ns
+     - 3.4 ns
+   * - ring_*
+     - func
+     - 18 ns
+     - 18 ns
+   * - all ports
+     - shift
+     - 10 ns
+     - 10 ns
+
+The SRAM read path sets the structure of every unit.
+A macro's clock-to-output is 5.15 to 5.3 ns at the slow corner, or up to 5.55 ns with the late derate, which leaves about 0.7 ns of the 6.51 ns cycle for setup, uncertainty and wire.
+Every DOUT bit therefore goes straight into a register within 50 um of its pin, and every address, data, mask and control input is driven straight from a register beside the macro.
+No west-edge capture register drives a macro pin in one cycle.
+
+SRAM inputs have long hold times: data and masks 1.0 ns at the slow corner and 0.41 ns at the fast corner, addresses 0.85 and 0.35 ns.
+The macros' clock pins are balanced about 0.35 ns ahead of their interface registers.
+That costs nothing at their inputs, whose setup requirement is negative, and adds 0.35 ns to the read path.
+The advance shrinks to about 0.17 ns at the fast corner and cannot grow within the 0.6 ns skew, so it does not close hold alone.
+We plan one delay cell (sg13g2_dlygate4sd3_1, 0.62 ns slow and 0.29 ns fast) on each data, mask and address net before its fan-out.
+That is about 800 nets and 13,000 um2, about 0.65% of the standard-cell area, booked under the macro cause of the 2% hold budget.
+
+clk_line has at most 3.0 ns insertion delay and 0.6 ns skew over its registers at the slow corner, the macros' planned advance included.
+clk_ring has at most 0.8 ns skew.
+Port registers stay within 0.5 ns of their clock's mean arrival, so the west capture registers near the clock entry get a delayed branch.
+
+Throughput and swap latency
+---------------------------
+
+One sample every two cycles is the design rate, and every unit takes a new sample in every slot, so the block sustains it without stalls.
+The swap latency is set by the pipeline: an accepted sample's slot starts 3 or 4 cycles after it was on the port (input register, rule check, and one cycle in the buffer on the wrong phase), its row is written back at S+13, and a marked row can go out at S+14.
+The worst case, subband 63 alone marked at a block end, therefore offers its first beat at most 18 cycles after the block's last sample, which is the specification's limit with no cycle to spare.
+
+Floorplan
+---------
+
+The die is a rectangle of about 1.3:1, sized from the trial synthesis at 62% utilisation (standard cells plus macros over the core) and fixed at RTL freeze, under the 7 mm2 cap.
+The SRAMs take 0.79 mm2 (twelve 64x64 macros of 784.48 x 64.36 um and two 256x64 macros of 784.48 x 118.78 um).
+
+The 14 SRAMs stand in one column, the spine, a little west of the centre.
+They are paired face to face: an R0 macro above with its pins on its south edge, an MX macro below with its pins on its north edge, and a channel between them that holds both macros' interface registers.
+Pairs stand back to back with an 8 um gap.
+The macros block Metal1 to Metal4, and Metal5 runs east-west, so a channel's nets can leave only sideways on Metal3 and Metal5 within the channel's own height, about 4.8 tracks per um over the two layers.
+Each pair therefore sends one macro's traffic out of each end.
+A statistics macro faces a coefficient macro, so statistics buses leave west and coefficient buses leave east, about 140 nets at each end.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pair, north to south
+     - Channel
+     - West end
+     - East end
+   * - hist1 / hist2
+     - 70 um
+     - new sample, masks
+     - 128 DOUT
+   * - stat0 / coef0
+     - 70 um
+     - stat0
+     - coef0
+   * - stat1 / coef1
+     - 70 um
+     - stat1
+     - coef1
+   * - hist0 / coef4
+     - 84 um
+     - new sample, masks
+     - hist0 DOUT, coef4
+   * - stat2 / coef2
+     - 70 um
+     - stat2
+     - coef2
+   * - stat3 / coef3
+     - 70 um
+     - stat3
+     - coef3
+   * - resid0 / resid1
+     - 56 um
+     - one 16-bit field each way
+     - none
+
+The spine is about 1010 um of macros, 490 um of channels and 48 um of gaps, about 1550 um tall.
+West of the spine lie input capture next to the west pins, the statistics and the decision.
+East of it lie the multiplier bank, the NLMS update and the swap engine, with the coefficient port on the east edge.
+The ring node, the clock muxes, the reset synchronisers and the scan ports sit at the southwest corner beside the clock entry.
+
+Power grid
+----------
+
+Metal1 follow-pin rails join TopMetal1 straps running north-south.
+Over the spine, Metal5 straps run east-west across the SRAMs' Metal4 supply pins and join TopMetal1, taking at most a fifth of Metal5's tracks over the macros so that the buses keep the rest.
+The block is fed at its TopMetal1 pins along the north and south edges only.
+Static drop at the typical corner must stay within 3% of 1.2 V on VDD and on VSS, with the workload's activity.
+
+Scan
+----
+
+Every register is a scan flop except the synchronisers' first stages, which end no chain.
+Eight chains are stitched by location after the first global placement and balanced within 10%.
+A chain that passes from one tree to the other gets a lockup latch.
+A project script shifts a pattern through every chain in simulation.

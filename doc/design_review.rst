@@ -1,0 +1,87 @@
+Design review
+=============
+
+The plan was reviewed before design work, from the requirements and the plan alone, by reviewers who had no part in it.
+Each finding below came with a concrete failing case, and the plan now carries its fix.
+A second reading of the plan later added the cases S1 to S6.
+The last column names the test or run that covers each case, and the result of its latest run is in the run table (runs/runs.rst) and in tb/pending.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - SWAP_BLOCKS 4, subbands 61 and 62 are candidates and lose, 63 wins: both buffer rows hold the losers when 63's row passes, so its first beat leaves about 132 cycles after the block end
+     - high
+     - only marked subbands are taken, from the coefficient write-back; the mark arrives with the write-back, so subband 63 alone starts within 18 cycles
+     - bench run swap_r1 (both parts, first beat at 18 cycles or less)
+   * - R2
+     - a ring read of a statistics row just after its subband passed waits about 21 ring cycles, never completes with input stopped, and a row read in eight words mixes frames
+     - high
+     - snapshot register: software writes the subband, the row is copied on its next pass, a valid bit is set
+     - bench run ring (snapshot requested just after the pass, with input stopped, and all eight words against one sample)
+   * - R3
+     - a reset of one domain alone clears its request or acknowledge toggle, and the other side sees a new request or a finished one
+     - high
+     - each reset is synchronised into the other domain, both toggles are cleared while either reset is seen, a taken access completes, the ring answers not-ready during a line reset
+     - bench runs reset_line and reset_ring
+   * - R4
+     - in shift mode the ring tree is about 2 ns shorter than the line tree, so ring port registers sit outside the port-register allowance of 1.2 ns
+     - high
+     - the clk_ring tree is built to clk_line's insertion delay within 0.3 ns
+     - clock tree run in shift mode and the clock script (not run yet)
+   * - R5
+     - with macros blocking Metal1 to Metal4 a 56 um channel has about 240 tracks for 265 nets going one way
+     - high
+     - statistics and coefficient macros paired face to face so each channel end carries about 140 nets, wider channels, history written through bit masks, one 16-bit field to the residual memories
+     - global route after placement, overflow per channel end (runs/)
+   * - R6
+     - SRAM data-input hold of 1.0 ns (slow) and 0.41 ns (fast) is not covered by a 0.35 ns clock advance
+     - high
+     - keep the advance and plan one delay cell per data, mask and address net, booked under the macro cause of the hold budget
+     - hold-fix table by cause and sign-off timing at both corners (not run yet)
+   * - R7
+     - with coef_ready low for three blocks, subbands that retrain or lose in the meantime are still sent later
+     - medium
+     - a loss or retrain clears the mark and drops an unstarted buffered row
+     - bench run backpressure
+   * - R8
+     - the adaptation gate stops the coefficient memories' interface flops, so a swap in progress and memory clearing stall
+     - medium
+     - those flops and the slot counter stay outside the adaptation gate
+     - bench run adapt_off (disable in mid-swap, and reset with adaptation disabled)
+   * - S1
+     - in a ring of three nodes the answer leaves the target with hop count 0, so the next node executes it again and overwrites read data
+     - high
+     - the target turns the opcode into a response, which every node forwards unchanged
+     - bench run ring (response packets with hop count 0 pass unchanged and act on nothing)
+   * - S2
+     - the history position followed the frame counter, so BLOCK_FRAMES 4 or 12, or a resynchronisation, uses wrong samples
+     - high
+     - a separate 3-bit history pointer that advances once per frame and is never reloaded
+     - bench run frames12 and the model's tests of the pointer
+   * - S3
+     - with adaptation off the shadow residual froze at an old value and could still win, and frozen results were written back
+     - high
+     - with adaptation off the FIR, error and row pipeline run, the old taps are written back unchanged, and only update registers are gated
+     - bench run adapt_off
+   * - S4
+     - a loss or retrain of a subband whose row is partly sent drops the rest, breaking valid/ready and leaving a mixed filter in the canceller
+     - high
+     - a row is committed once its first beat is offered; cancels affect only marks and unstarted rows
+     - bench run backpressure (random coef_ready, BLOCK_FRAMES 4)
+   * - S5
+     - asserting rst_ring_n clears the request synchroniser output and the edge-detect flop at unrelated times, so the register file can see a false request
+     - high
+     - the receiving domain blocks requests and realigns the toggles with a synchronously asserted copy of the other reset, the request is delayed one stage more than that copy, and payload flops are not reset
+     - bench run reset_ring (RTL simulation shows the intended behaviour but cannot show the race itself, so the structure is also held by the crossing check of sign-off)
+   * - S6
+     - the position of the two guard bits in coef_data was not stated, so a canceller could read values four times too large
+     - medium
+     - the interface states 16 fractional bits, guard bits at the bottom, the canceller takes bits 17:2, and the block saturates
+     - interface document, Coefficient port; bench checks sign extension of every beat
