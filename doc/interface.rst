@@ -133,7 +133,7 @@ Hear-Net keeps an expected subband and a frame count, and is either locked or un
 After reset and memory clearing it is unlocked.
 The rules below are applied to every cycle with sb_valid high, in this order.
 
-1. Overrun. A sample that arrives in the cycle right after another cycle with sb_valid high is an overrun. It is dropped and counted in OVERRUNS, and the expected subband does not move. Lock is kept.
+1. Overrun. A sample that arrives in the cycle right after another cycle with sb_valid high is an overrun, locked or not. It is dropped and counted in OVERRUNS, and the expected subband does not move. Lock is kept.
 2. Unlocked. A sample with sb_block_start high and sb_index 0 locks the input and is accepted as the first sample of a block. Any other sample is ignored and not counted.
 3. Locked, expected sample. A sample is accepted when sb_index equals the expected subband and sb_block_start is high exactly when the sample is subband 0 of the block's first frame.
 4. Locked, anything else. A sample with another index, a block start in the wrong place, or a missing block start is dropped and counted in INPUT_ERRORS, and the input becomes unlocked. The next block start locks it again.
@@ -215,7 +215,7 @@ When the input becomes unlocked, the hold ends.
 With coef_ready high and no earlier row buffered or still going out, the first beat after a block end is offered at most 18 cycles after the cycle in which the block's last sample was on the port.
 
 The sequence number counts the block ends at which one or more subbands were marked.
-It goes up by one, modulo 256, at the first mark of each block end, before that row is taken.
+It goes up by one, modulo 256, at the first mark of each block end. Rows taken for earlier samples carry the old number, and the marked subband's row and all later rows carry the new one.
 Every row carries the sequence number current when it was taken into the buffer.
 The first swap after reset has sequence number 1.
 
@@ -274,11 +274,14 @@ Only these changes are made on the way through:
    * - 0x03
      - bad opcode
    * - 0x04
-     - busy: the previous access of this node had not finished; nothing was done
+     - busy: the previous access of this node had not finished, and nothing was done; or the clk_line side had not answered when the status byte had to leave, in which case the access may still complete
 
 A request is carried across to clk_line when its last byte has arrived, and the answer is back well before the response's status byte leaves.
 A node serves one access at a time.
 A packet spacing of one idle cycle always leaves enough time, so busy is only seen if clk_line is much slower than specified.
+Read data is replaced only when the status is 0x00.
+The node also answers 0x01 for 64 clk_ring cycles after it sees the clk_line reset end, so that even a very short line reset is seen by the ring.
+ring_out_data is 0 between packets.
 
 Registers
 ---------
@@ -309,7 +312,7 @@ All registers are in the clk_line domain and take their reset values while rst_l
      - BLOCK_FRAMES
      - RW
      - 16
-     - bits 6:0, frames per block; a write below 4 stores 4 and a write above 64 stores 64
+     - bits 6:0, frames per block; bits 6:0 of the written value are clamped, so a value below 4 stores 4 and a value above 64 stores 64
    * - 0x000C
      - DECIDE
      - RW
