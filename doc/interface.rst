@@ -134,7 +134,7 @@ After reset and memory clearing it is unlocked.
 The rules below are applied to every cycle with sb_valid high, in this order.
 
 1. Overrun. A sample that arrives in the cycle right after another cycle with sb_valid high is an overrun, locked or not. It is dropped and counted in OVERRUNS, and the expected subband does not move. Lock is kept.
-2. Unlocked. A sample with sb_block_start high and sb_index 0 locks the input and is accepted as the first sample of a block. Any other sample is ignored and not counted.
+2. Unlocked. A sample with sb_block_start high and sb_index 0 locks the input and is accepted as the first sample of a block, provided it arrives 32 cycles or more after the last accepted sample. Any other sample is ignored and not counted. The 32-cycle guard lets every earlier sample be written back before its subband can be read again.
 3. Locked, expected sample. A sample is accepted when sb_index equals the expected subband and sb_block_start is high exactly when the sample is subband 0 of the block's first frame.
 4. Locked, anything else. A sample with another index, a block start in the wrong place, or a missing block start is dropped and counted in INPUT_ERRORS, and the input becomes unlocked. The next block start locks it again.
 

@@ -161,7 +161,7 @@ At the subband's sample in the block's last frame (a block-end sample), after th
    H_sh  <= H_sh + F_sh - old_sh
    F_act, F_sh replace old_act and old_sh in resid0 and resid1
 
-The residual history is addressed by the block number b (counted from 0 at the first block after reset) modulo 16, and holds four subbands per 64-bit word.
+The residual history is addressed by the block number b modulo 16, where b is 0 for the first block after reset and goes up at every accepted block start, relocks included,, and holds four subbands per 64-bit word.
 The address is {b mod 16, subband bits 5:2}, and the subband's field is bits 16·(subband mod 4)+15 to 16·(subband mod 4).
 
 Statistics row
@@ -213,9 +213,8 @@ A decision is made at each block-end sample, with the DECIDE and STEP values cop
    corr_high <= (cmax >= CORR_THRESH)
    retrain   = jump or rise
 
-If retrain is 1, the win count is cleared, step becomes STEP_FAST, and the subband's mark is cancelled.
-Otherwise step moves one towards STEP_SLOW (up by one if below it, down by one if above it).
-Then, if win is 1, the win count goes up by one, and when it reaches SWAP_BLOCKS (0 acts as 1) the subband is marked and the count is cleared.
+If retrain is 1, the win count is cleared, step becomes STEP_FAST, and the subband's mark is cancelled, whatever win is.
+Otherwise step moves one towards STEP_SLOW (up by one if below it, down by one if above it), and then, if win is 1, the win count goes up by one, and when it reaches or passes SWAP_BLOCKS (0 acts as 1) the subband is marked and the count is cleared.
 If win is 0, the win count is cleared and the subband's mark is cancelled.
 Samples other than block-end samples leave step and the win count as they are.
 

@@ -367,9 +367,20 @@ def case_errors():
         run()
     run(start=True)
 
+    # A block start 4 cycles after a drop is inside the relock guard and ignored
+    run(0, 9)
+    one(2, 0, 12)
+    guarded = one(4, 1, 0)
+    run(1, 63)
+    run(start=True)
+    run()
+    run()
+    run()
+
     verdicts = {r.verdict for r in case.results}
     expect(verdicts == set(VERDICT_CODES), case, "not every verdict")
-    expect(case.model.input_errors == 5 and case.model.overruns == 5, case, "unexpected error counts")
+    expect(guarded.verdict == hn.IGNORED, case, "block start inside the relock guard was taken")
+    expect(case.model.input_errors == 6 and case.model.overruns == 5, case, "unexpected error counts")
     return case
 
 

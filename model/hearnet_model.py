@@ -5,6 +5,7 @@ HIST_DEPTH = 8
 LAGS = 8
 RESID_BLOCKS = 16
 CLEAR_FIELD = 0
+RELOCK_GUARD = 32
 
 # Register map
 ID = 0x0000
@@ -395,6 +396,7 @@ class HearNet:
         self.marks = 0
         self.cycle = 0
         self.last_valid_cycle = None
+        self.last_accept_cycle = None
 
         self.subbands = [Subband(self.taps) for _ in range(SUBBANDS)]
         self.resid_act = [[CLEAR_FIELD] * SUBBANDS for _ in range(RESID_BLOCKS)]
@@ -461,6 +463,7 @@ class HearNet:
     def pause(self):
         """The input goes idle long enough that no overrun can follow."""
         self.last_valid_cycle = None
+        self.last_accept_cycle = None
 
     # Input rules
 
@@ -478,7 +481,8 @@ class HearNet:
 
         start = bool(block_start) and index == 0
         if not self.locked:
-            if not start:
+            recent = self.last_accept_cycle is not None and self.cycle - self.last_accept_cycle < RELOCK_GUARD
+            if not start or recent:
                 return SampleResult(IGNORED)
             self.locked = True
             self.expected = 0
@@ -501,6 +505,7 @@ class HearNet:
             self.hptr = advance_hptr(self.hptr)
             self.frame_number += 1
 
+        self.last_accept_cycle = self.cycle
         result = SampleResult(ACCEPTED)
         result.subband = index
         result.frame = self.frame

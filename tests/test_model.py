@@ -332,14 +332,15 @@ def test_block_start_checks_and_relock():
     feed_frame(model)
     assert model.sample(2, 1, 0, 0).verdict == hn.DROPPED
     assert model.sample(2, 0, 1, 0).verdict == hn.IGNORED
-    assert model.sample(2, 1, 0, 0).verdict == hn.ACCEPTED
+    assert model.sample(2, 1, 0, 0).verdict == hn.IGNORED
+    assert model.sample(32, 1, 0, 0).verdict == hn.ACCEPTED
     assert model.block == 1
     for subband in range(1, 64):
         model.sample(2, 0, subband, 0)
     for _ in range(3):
         feed_frame(model, start=False)
     assert model.sample(2, 0, 0, 0).verdict == hn.DROPPED
-    assert model.sample(2, 1, 0, 0).verdict == hn.ACCEPTED
+    assert model.sample(32, 1, 0, 0).verdict == hn.ACCEPTED
     assert model.input_errors == 2
 
 
@@ -432,7 +433,7 @@ def test_hptr_not_reloaded_by_relock():
     feed_frame(model, start=False)
     assert model.sample(2, 1, 0, 0).verdict == hn.DROPPED
     assert model.hptr == 1
-    assert model.sample(2, 1, 0, 0).verdict == hn.ACCEPTED
+    assert model.sample(40, 1, 0, 0).verdict == hn.ACCEPTED
     assert model.hptr == 2
 
 
@@ -537,3 +538,13 @@ def test_summary_matches_verdicts():
 def test_cases_match_generator():
     import gen_cases
     assert gen_cases.check() == 0
+
+
+def test_relock_guard():
+    model = hn.HearNet()
+    model.write(hn.BLOCK_FRAMES, 4)
+    feed_frame(model)
+    assert model.sample(2, 0, 7, 0).verdict == hn.DROPPED
+    assert model.sample(29, 1, 0, 0).verdict == hn.IGNORED
+    assert model.sample(1, 1, 0, 0).verdict == hn.OVERRUN
+    assert model.sample(2, 1, 0, 0).verdict == hn.ACCEPTED
