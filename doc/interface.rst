@@ -373,7 +373,8 @@ Statistics snapshot
 
 A statistics row can only be read while its subband passes.
 A write to SNAP_CTRL stores the subband and clears the valid bit.
-The row written back after the subband's next processed sample is copied into SNAP_DATA0 to SNAP_DATA7, and then the valid bit is set.
+When the subband's next sample is processed, the row read for it is copied into SNAP_DATA0 to SNAP_DATA7, and then the valid bit is set.
+The snapshot therefore holds the subband's statistics as they stood after its previous processed sample.
 All eight words therefore come from the same sample.
 While the input is stopped the valid bit stays low, and all other registers still answer.
 A new write to SNAP_CTRL while a snapshot is waiting replaces the request.

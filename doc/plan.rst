@@ -294,10 +294,10 @@ A value is said to be valid at S+k when it is the output of a register during cy
      - decide, shadow and swap
      - S+11
      - the sample's decision (only block-end samples carry actions) and the copied step limits
-   * - st_wb_valid, st_wb_sub, st_wb_row[255:0]
+   * - st_rd_valid, st_rd_sub, st_rd_row[255:0]
      - statistics, registers
-     - S+11
-     - the statistics row being written back
+     - S+3
+     - the statistics row as read, for the snapshot
    * - wb_valid, wb_sub, wb_row[TAPS·36-1:0]
      - shadow, swap
      - S+13

@@ -152,9 +152,9 @@ module hearnet (
   logic [3:0]   dec_step_fast;
   logic [3:0]   dec_step_slow;
   logic         cnt_retrain;
-  logic         st_wb_valid;
-  logic [5:0]   st_wb_sub;
-  logic [255:0] st_wb_row;
+  logic         st_rd_valid;
+  logic [5:0]   st_rd_sub;
+  logic [255:0] st_rd_row;
 
   hn_shadow u_shadow (
     .clk(clk_line_tree),
@@ -217,9 +217,9 @@ module hearnet (
     .dec_step_fast(dec_step_fast),
     .dec_step_slow(dec_step_slow),
     .cnt_retrain(cnt_retrain),
-    .st_wb_valid(st_wb_valid),
-    .st_wb_sub(st_wb_sub),
-    .st_wb_row(st_wb_row)
+    .st_rd_valid(st_rd_valid),
+    .st_rd_sub(st_rd_sub),
+    .st_rd_row(st_rd_row)
   );
 
   // Swap engine
@@ -283,9 +283,9 @@ module hearnet (
     .cnt_overrun(cnt_overrun),
     .cnt_row(row_done),
     .cnt_retrain(cnt_retrain),
-    .st_wb_valid(st_wb_valid),
-    .st_wb_sub(st_wb_sub),
-    .st_wb_row(st_wb_row),
+    .st_rd_valid(st_rd_valid),
+    .st_rd_sub(st_rd_sub),
+    .st_rd_row(st_rd_row),
     .adapt_en(adapt_en),
     .block_frames(block_frames),
     .margin(margin),

@@ -30,9 +30,9 @@ module hn_regs (
   input  logic         cnt_retrain,
 
   // Statistics write-back
-  input  logic         st_wb_valid,
-  input  logic [5:0]   st_wb_sub,
-  input  logic [255:0] st_wb_row,
+  input  logic         st_rd_valid,
+  input  logic [5:0]   st_rd_sub,
+  input  logic [255:0] st_rd_row,
 
   // Configuration
   output logic         adapt_en,
@@ -288,10 +288,10 @@ module hn_regs (
       snap_sub <= cmd_low[5:0];
       snap_wait <= 1'b1;
       snap_valid <= 1'b0;
-    end else if (snap_wait && st_wb_valid && st_wb_sub == snap_sub) begin
+    end else if (snap_wait && st_rd_valid && st_rd_sub == snap_sub) begin
       snap_wait <= 1'b0;
       snap_valid <= 1'b1;
-      snap_data <= st_wb_row;
+      snap_data <= st_rd_row;
     end
   end
 

@@ -19,6 +19,12 @@ module hn_reset_sync (
     end
   end
 
-  assign rst_out_n = test_mode ? rst_in_n : sync_out;
+  // Test bypass in one kit mux, so the reset cannot glitch through split gates
+  sg13g2_mux2_1 u_bypass (
+    .A0(sync_out),
+    .A1(rst_in_n),
+    .S(test_mode),
+    .X(rst_out_n)
+  );
 
 endmodule

@@ -42,9 +42,9 @@ module hn_stats (
   output logic [3:0]   dec_step_fast,
   output logic [3:0]   dec_step_slow,
   output logic         cnt_retrain,
-  output logic         st_wb_valid,
-  output logic [5:0]   st_wb_sub,
-  output logic [255:0] st_wb_row
+  output logic         st_rd_valid,
+  output logic [5:0]   st_rd_sub,
+  output logic [255:0] st_rd_row
 );
 
   // Squares in two steps
@@ -609,18 +609,21 @@ module hn_stats (
     for (int m = 0; m < 2; m++) begin
       resid_field[m] <= clearing ? 4'hF : 4'(1 << s10_sub[1:0]);
     end
-    st_wb_sub <= s10_sub;
+    dec_sub <= s10_sub;
   end
 
+  // Row as read, for the snapshot
+  // The snapshot taps the read-data registers, whose outputs already leave the channel
+  // westwards, so it adds no wires at the channel mouth.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      st_wb_valid <= 1'b0;
+      st_rd_valid <= 1'b0;
     end else begin
-      st_wb_valid <= stage_valid[10];
+      st_rd_valid <= stage_valid[2];
     end
   end
 
-  assign st_wb_row = {9'd0, row_write};
-  assign dec_sub = st_wb_sub;
+  assign st_rd_sub = s2_sub;
+  assign st_rd_row = {9'd0, s2_row};
 
 endmodule
