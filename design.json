@@ -33,7 +33,8 @@
     "inc": [],
     "data": ["tests/cases"],
     "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "plusargs": ["+test=workload", "+test=errors", "+test=swap_r1", "+test=backpressure", "+test=retrain",
+                 "+test=frames12", "+test=adapt_off", "+test=ring", "+test=reset_line", "+test=reset_ring"]
   },
   "spec": "doc/interface.rst",
   "model": "model/hearnet_model.py",

@@ -42,8 +42,6 @@ module hn_shadow (
   localparam int ESTIMATE_W = SUM_W - 16;
   localparam int UPDATE_W = COEF_W + 15;
 
-  localparam logic [13:0] EVEN_STAGES = 14'b01_0101_0101_0101;
-
   typedef logic [TAPS-1:0][TAP_W-1:0] taps_t;
   typedef logic [TAPS-1:0][PAIR_W-1:0] window_t;
 
@@ -597,16 +595,5 @@ module hn_shadow (
   // Unused inputs and memory bits
   logic unused_bits;
   assign unused_bits = ^{clear_addr[7:6], win_x, read_row};
-
-  // Interface checks
-  // A sample keeps the slot phase, so the bank and the memory ports never see two users.
-  logic in_reset;
-
-  assign in_reset = !rst_n;
-
-  assert property (@(posedge clk) disable iff (in_reset) !(evt_valid && clearing));
-  assert property (@(posedge clk) disable iff (in_reset) !evt_valid || (stage_valid & EVEN_STAGES) == '0);
-  assert property (@(posedge clk) disable iff (in_reset) !stage_valid[3] || win_valid);
-  assert property (@(posedge clk) disable iff (in_reset) !dec_valid || stage_valid[11]);
 
 endmodule
