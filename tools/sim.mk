@@ -15,3 +15,11 @@ POPPY_SIM = $(POPPY) sim -f $(1) --top $(2) --seed $(POPPY_SEED) --threads 4 --b
 
 # Versions, for run records
 SIM_VERSIONS = $(VERILATOR) --version; $(POPPY) --version
+
+# Four-state runs of the checks in tests/checks.mk: $(1) file list, $(2) top, $(3) cache folder.
+# Netlists start from X and run without the cells' specify blocks.
+CHECK_SIM = $(call POPPY_SIM,$(1),$(2),$(3))
+CHECK_SIM_GATES = $(call POPPY_SIM,$(1),$(2),$(3)) -nospecify
+
+# Bench runs in the four-state simulator
+BENCH_SIM = $(call POPPY_SIM,$(1),$(2),$(3))

@@ -1,0 +1,13 @@
+# Settings and options of laypnr that OpenROAD lacks, sourced by flow/common.tcl
+
+# Repair also buffers nets against crosstalk from switching neighbours, which no sign-off limit
+# asks for and which costs thousands of buffers at this size. Setup repair otherwise stops at the
+# worst end when that cannot be met, and leaves the ends within reach.
+proc layout_tool_settings {} {
+    set_signoff_parts -noise_cures 0
+    set_opt_config -close_reachable 1
+}
+
+# The tree builder spends skew on data paths unless -max_skew bounds it. With -latency_as_skew
+# it builds the SRAM advance, given as set_clock_latency on their clock pins, into the tree.
+set layout_cts_options {-max_skew 0.2 -latency_as_skew}
