@@ -155,6 +155,7 @@ Coefficient port
 ----------------
 
 A beat is offered with coef_valid high and is taken in a cycle where coef_valid and coef_ready are both high.
+coef_valid never waits for coef_ready: a beat is offered as soon as its row may start, whatever coef_ready is.
 Once offered, a beat holds coef_addr, coef_data and coef_cmd until it is taken.
 coef_valid falls only after a beat is taken with no further beat to offer.
 The canceller may hold coef_ready low for any time.

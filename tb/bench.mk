@@ -67,6 +67,6 @@ sim: $(BENCH_DIR)/files.f
 	@rm -f $(BENCH_SIM_DIR)/failed
 	@$(BENCH_FIELD) '["bench"]["plusargs"]' > $(BENCH_SIM_DIR)/runs.txt
 	@while read -r args; do \
-		$(call BENCH_JUDGE,$(BENCH_SIM_DIR),$(call POPPY_SIM,$(BENCH_DIR)/files.f,$(BENCH_TOP),$(BENCH_SIM_DIR)/cache) $$args +period_ns=$(BENCH_PERIOD_NS)); \
+		$(call BENCH_JUDGE,$(BENCH_SIM_DIR),$(call BENCH_SIM,$(BENCH_DIR)/files.f,$(BENCH_TOP),$(BENCH_SIM_DIR)/cache) $$args +period_ns=$(BENCH_PERIOD_NS)); \
 	done < $(BENCH_SIM_DIR)/runs.txt
 	@if [ -f $(BENCH_SIM_DIR)/failed ]; then echo "sim: $$(wc -l < $(BENCH_SIM_DIR)/failed) run(s) failed"; exit 1; fi
