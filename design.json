@@ -34,7 +34,8 @@
     "data": ["tests/cases"],
     "seconds": 40,
     "plusargs": ["+test=workload", "+test=errors", "+test=swap_r1", "+test=backpressure", "+test=retrain",
-                 "+test=frames12", "+test=adapt_off", "+test=ring", "+test=reset_line", "+test=reset_ring"]
+                 "+test=frames12", "+test=adapt_off", "+test=ring", "+test=reset_line", "+test=reset_ring",
+                 "+test=scan_mode"]
   },
   "spec": "doc/interface.rst",
   "model": "model/hearnet_model.py",

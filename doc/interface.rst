@@ -404,6 +404,9 @@ While rst_ring_n is low:
 * The clk_line side keeps all registers and the processing goes on.
 * An access that the clk_line side has already taken completes there (a write is done), and its response is lost with the packet.
 
+With test_mode high both domains run on clk_scan, so once the line side is up a request for this node leaves with status 0x04, although a write still completes.
+The reset synchronisers are bypassed then, and a byte sampled in the last cycle with rst_ring_n low may still enter the node.
+
 Neither reset makes the other side see a new request or a finished one.
 A register access that arrives in the first ring cycle after rst_ring_n is released, while rst_line_n stays high, is served normally.
 A sample that arrives in the first cycle after memory clearing ends is handled by the input rules above, and it is accepted only if it is a block start.

@@ -3,10 +3,15 @@
 include = "signoff/hearnet.limits.toml"
 design = "design.json"
 
+# A frozen copy of a run can be judged with -D flow=FOLDER -D synth=FOLDER.
+[vars]
+flow = "build/flow"
+synth = "build/synth"
+
 [files]
-synth = "build/synth/hearnet.v"
-def = "build/flow/7_route.def"
-gds = "build/flow/hearnet.gds"
+synth = "$synth/hearnet.v"
+def = "$flow/7_route.def"
+gds = "$flow/hearnet.gds"
 
 # Modes
 [[mode]]

@@ -15,6 +15,9 @@ module hearnet_tb;
   // Rows first offered later than this after a cancel must come from a newer mark.
   localparam int CANCEL_LATENCY = 19;
 
+  // A marked row is surely in the swap buffer this long after its sample was on the port.
+  localparam int BUFFERED_AFTER = 24;
+
   // The input stage needs a few cycles before a sample is seen inside (three or four, plus the slot).
   localparam int HOLD_SLACK = 5;
 
@@ -127,14 +130,19 @@ module hearnet_tb;
     .scan_out(scan_out)
   );
 
+  // Domain clocks, which the bench follows instead of the clock ports. test_mode hands both
+  // domains to clk_scan, while clk_line and clk_ring keep running and must be ignored.
+  wire line_clock = test_mode ? clk_scan : clk_line;
+  wire ring_clock = test_mode ? clk_scan : clk_ring;
+
   // Cycle numbers. Readers at a rising edge see that edge's number, and
   // drivers at the falling edge see the number of the edge that will sample them.
   longint line_cycle = 0;
   longint ring_cycle = 0;
 
-  always @(posedge clk_line) line_cycle <= line_cycle + 1;
+  always @(posedge line_clock) line_cycle <= line_cycle + 1;
 
-  always @(posedge clk_ring) ring_cycle <= ring_cycle + 1;
+  always @(posedge ring_clock) ring_cycle <= ring_cycle + 1;
 
   // Verdict and figures
   string test_name = "workload";
@@ -359,6 +367,16 @@ module hearnet_tb;
   int lat_count = 0;
   int lat_lone63 = 0;
   int lat_after_midwrite = 0;
+  bit lat_ready_seen = 0;
+  int lat_ready_low = 0;
+  longint port_last_high = -1000;
+
+  // Second row after a block end, which must follow the first without a gap
+  bit chain_armed = 0;
+  bit chain_due = 0;
+  int chain_first = 0;
+  Mark chain_next;
+  int chain_checked = 0;
 
   // coef_ready schedule and what it provoked
   int ready_mode = READY_HIGH;
@@ -367,6 +385,8 @@ module hearnet_tb;
   int ready_low_from = -1;
   int ready_low_to = -1;
   int ready_random_from = -1;
+  int early_low_from = -1;
+  int early_low_to = -1;
   bit [63:0] stall_subs = '0;
   int stall_arm_line = -1;
   bit stall_armed = 0;
@@ -394,6 +414,8 @@ module hearnet_tb;
   int restore_line = -1;
   bit [31:0] saved_decide;
   bit [31:0] saved_step;
+  int scan_busy = 0;
+  int scan_done = 0;
 
   // Resets
   longint line_release_cycle = 0;
@@ -558,12 +580,14 @@ module hearnet_tb;
       end
     endfunction
 
-    // Drive the nine bytes and then one idle cycle; rst_ring_n can be pulled low with byte reset_at
-    static task automatic ring_drive(RingPkt p, int reset_at = -1);
+    // Drive the nine bytes and then one idle cycle; rst_ring_n can be pulled low with byte reset_at,
+    // or released with byte release_at
+    static task automatic ring_drive(RingPkt p, int reset_at = -1, int release_at = -1);
       ring_driving = 1;
       for (int i = 0; i < 9; i++) begin
-        @(negedge clk_ring);
+        @(negedge ring_clock);
         if (i == reset_at) rst_ring_n = 1'b0;
+        if (i == release_at) rst_ring_n = 1'b1;
         if (i == 0) begin
           p.start_cycle = ring_cycle;
           ring_flight.push_back(p);
@@ -571,14 +595,14 @@ module hearnet_tb;
         ring_in_frame = (i == 0);
         ring_in_data = p.in_bytes[i];
       end
-      @(negedge clk_ring);
+      @(negedge ring_clock);
       ring_in_frame = 1'b0;
       ring_in_data = rnd() & 8'hFF;
       ring_driving = 0;
     endtask
 
     static task automatic ring_acquire();
-      while (ring_lock) @(negedge clk_ring);
+      while (ring_lock) @(negedge ring_clock);
       ring_lock = 1;
     endtask
 
@@ -590,7 +614,7 @@ module hearnet_tb;
       int guard;
       guard = 0;
       while (!p.done) begin
-        @(posedge clk_ring);
+        @(posedge ring_clock);
         guard++;
         if (guard > 60) begin
           fail($sformatf("ring: no answer to %s", p.text()));
@@ -739,6 +763,8 @@ module hearnet_tb;
       rows_sent = 0;
       last_row_seq = -1;
       lat_pending = 0;
+      chain_armed = 0;
+      chain_due = 0;
       midwrites_done = 0;
     endfunction
 
@@ -806,7 +832,33 @@ module hearnet_tb;
       lat_pending = 1;
       lat_start = p;
       lat_ready_ok = 1;
+      lat_ready_seen = 0;
       lat_marks = marks_mem[e][207:144];
+      chain_arm(frame);
+    endfunction
+
+    // The two lowest marked subbands are taken into the buffer during the held last frame when
+    // it was empty as the hold began and the port stayed idle until the first of them arrived.
+    // A row still stored at the hold could take the second slot, so those block ends are skipped.
+    static function automatic void chain_arm(int frame);
+      Mark first;
+      Mark second;
+      chain_armed = 0;
+      chain_due = 0;
+      foreach (marks[i]) begin
+        if (marks[i].cycle < hold_start && mark_live(marks[i], hold_start)) return;
+        if (marks[i].frame != frame) continue;
+        if (first == null || marks[i].sub < first.sub) begin
+          second = first;
+          first = marks[i];
+        end else if (second == null || marks[i].sub < second.sub) begin
+          second = marks[i];
+        end
+      end
+      if (second == null || port_last_high >= first.cycle) return;
+      chain_armed = 1;
+      chain_first = first.sub;
+      chain_next = second;
     endfunction
 
     // Subband input
@@ -884,9 +936,9 @@ module hearnet_tb;
     endtask
 
     static task automatic stop_input();
-      @(negedge clk_line);
+      @(negedge line_clock);
       idle_input();
-      repeat (40) @(negedge clk_line);
+      repeat (40) @(negedge line_clock);
     endtask
 
     static function automatic bit live_marks_exist(longint n);
@@ -905,7 +957,7 @@ module hearnet_tb;
       if (do_config)
         for (int i = 0; i < n_config; i++) reg_write(config_mem[i][47:32], config_mem[i][31:0]);
       arm_watchdog((n_stim * 4.0 + n_midw * 2000.0 + 200000.0) * line_period + 400000.0);
-      @(negedge clk_line);
+      @(negedge line_clock);
       for (int i = 0; i < n_stim; i++) begin
         if (stop_line >= 0 && i >= stop_line) break;
         if (abort_play) break;
@@ -926,7 +978,7 @@ module hearnet_tb;
           end
           midwrites_done++;
           check_counters_now();
-          @(negedge clk_line);
+          @(negedge line_clock);
         end
 
         // Decision registers written inside a block's last frame and put back before the next block
@@ -941,7 +993,7 @@ module hearnet_tb;
             reg_write(A_DECIDE, saved_decide);
             reg_write(A_STEP, saved_step);
           end
-          @(negedge clk_line);
+          @(negedge line_clock);
         end
 
         // Probes and pauses asked for by the test
@@ -951,16 +1003,18 @@ module hearnet_tb;
           reg_read(A_SAMPLES, value);
           probe_samples.push_back(value);
           check_counters_now();
-          @(negedge clk_line);
+          @(negedge line_clock);
         end
         if (pause_req) begin
           stop_input();
           paused = 1;
-          while (pause_req) @(negedge clk_line);
+          while (pause_req) @(negedge line_clock);
           paused = 0;
         end
 
         // coef_ready schedule
+        if (i == early_low_from) ready_mode = READY_LOW;
+        if (i == early_low_to) ready_mode = READY_HIGH;
         if (i == ready_random_from) ready_mode = READY_RANDOM;
         if (i == stall_arm_line) stall_armed = 1;
         if (i == ready_low_from) begin
@@ -971,15 +1025,15 @@ module hearnet_tb;
 
         gap = int'(stim_mem[i][103:88]);
         for (int k = 1; k < gap && !abort_play; k++) begin
-          @(negedge clk_line);
+          @(negedge line_clock);
           idle_input();
         end
-        @(negedge clk_line);
+        @(negedge line_clock);
         if (abort_play) break;
         drive_line(i);
         last_line_driven = i;
       end
-      @(negedge clk_line);
+      @(negedge line_clock);
       idle_input();
       if (probe_lines.size() > 0 && probe_lines[0] == n_stim) begin
         stop_input();
@@ -999,11 +1053,11 @@ module hearnet_tb;
       stop_input();
       guard = 0;
       while ((in_row || offer_prev) && guard < 20000) begin
-        @(posedge clk_line);
+        @(posedge line_clock);
         guard++;
       end
       if (guard >= 20000) fail("coefficient port never went idle after the case");
-      repeat (20) @(posedge clk_line);
+      repeat (20) @(posedge line_clock);
       check_counters_now();
       if (exact_summary) begin
         check_case_summary();
@@ -1029,8 +1083,8 @@ module hearnet_tb;
       if (busy_known && value[2] != busy_want)
         fail($sformatf("STATUS swap busy %0d, expected %0d", value[2], busy_want));
       check_rw_registers();
-      $display("case %s: %0d accepted, %0d rows sent for %0d marks, sequence %0d, swap_last judged %0d times",
-               case_name, acc_count, rows_sent, marks.size(), seq_count, swap_last_checked);
+      $display("case %s: %0d accepted, %0d rows sent for %0d marks, sequence %0d, swap_last judged %0d times, %0d rows followed back to back",
+               case_name, acc_count, rows_sent, marks.size(), seq_count, swap_last_checked, chain_checked);
     endtask
 
     // Coefficient port
@@ -1055,7 +1109,7 @@ module hearnet_tb;
         return;
       end
 
-      // Swap latency
+      // Swap latency. Nothing earlier waits at the port, so the bound holds whatever coef_ready does.
       if (lat_pending && n > lat_start) begin
         if (!coef_ready) lat_ready_ok = 0;
         if (coef_valid && !(offer_prev && !taken_prev)) begin
@@ -1063,16 +1117,31 @@ module hearnet_tb;
           if (lat_ready_ok) begin
             lat_count++;
             if (int'(n - lat_start) > lat_max) lat_max = int'(n - lat_start);
-            $display("swap latency %0d cycles after the block end at line cycle %0d, marks %016x", n - lat_start,
-                     lat_start, lat_marks);
             if (lat_marks == 64'h8000_0000_0000_0000) lat_lone63++;
             if (midwrites_done > 0) lat_after_midwrite++;
-            if (n - lat_start > SWAP_LATENCY_MAX)
-              fail($sformatf("first beat %0d cycles after the block's last sample", n - lat_start));
           end
+          if (!lat_ready_seen) lat_ready_low++;
+          $display("swap latency %0d cycles after the block end at line cycle %0d, marks %016x%s", n - lat_start,
+                   lat_start, lat_marks, ready_text(lat_ready_seen, ", coef_ready low"));
+          if (n - lat_start > SWAP_LATENCY_MAX)
+            fail($sformatf("first beat %0d cycles after the block's last sample", n - lat_start));
         end else if (n - lat_start > SWAP_LATENCY_MAX) begin
-          if (lat_ready_ok) fail($sformatf("no beat within %0d cycles of a block end with marks", SWAP_LATENCY_MAX));
+          fail($sformatf("no beat within %0d cycles of a block end with marks%s", SWAP_LATENCY_MAX,
+                         ready_text(lat_ready_seen, " while coef_ready was low")));
           lat_pending = 0;
+        end
+        if (coef_ready) lat_ready_seen = 1;
+      end
+
+      // The second buffered row follows the first as soon as its last beat is taken
+      if (chain_due) begin
+        chain_due = 0;
+        if (mark_live(chain_next, n) && chain_next.cancel_cycle < 0 && !hold_active &&
+            n >= chain_next.cycle + BUFFERED_AFTER) begin
+          chain_checked++;
+          if (!coef_valid)
+            fail($sformatf("coef_valid fell after the row of subband %0d with the row of subband %0d buffered",
+                           chain_first, chain_next.sub));
         end
       end
 
@@ -1090,11 +1159,16 @@ module hearnet_tb;
       end else if (in_row) begin
         fail($sformatf("coef_valid low inside the row of subband %0d at tap %0d", row_sub, row_tap));
       end
+      if (coef_valid) port_last_high = n;
       offer_prev = coef_valid;
       taken_prev = coef_valid && coef_ready;
       addr_prev = coef_addr;
       data_prev = coef_data;
       cmd_prev = coef_cmd;
+    endfunction
+
+    static function automatic string ready_text(bit seen_high, string low_text);
+      return seen_high ? "" : low_text;
     endfunction
 
     static function automatic void beat_offered(longint n);
@@ -1195,6 +1269,10 @@ module hearnet_tb;
       bit [31:0] key;
       in_row = 0;
       rows_sent++;
+      if (chain_armed) begin
+        chain_armed = 0;
+        chain_due = row_sub == chain_first;
+      end
       match_lo = -1;
       match_hi = -1;
       for (int f = row_lo_frame; f <= row_hi_frame; f++) begin
@@ -1235,16 +1313,16 @@ module hearnet_tb;
 
     // Release at a falling edge; the next rising edge is the first to see it
     static task automatic release_line_reset();
-      @(negedge clk_line);
+      @(negedge line_clock);
       rst_line_n = 1'b1;
       line_release_cycle = line_cycle;
       line_release_time = $realtime + line_period / 2.0;
     endtask
 
     static task automatic line_reset_pulse(int low_cycles = 8);
-      @(negedge clk_line);
+      @(negedge line_clock);
       assert_line_reset();
-      repeat (low_cycles) @(negedge clk_line);
+      repeat (low_cycles) @(negedge line_clock);
       release_line_reset();
     endtask
 
@@ -1253,16 +1331,16 @@ module hearnet_tb;
       rst_ring_n = 1'b0;
       reset_model();
       shadow_reset();
-      repeat (4) @(negedge clk_ring);
+      repeat (4) @(negedge ring_clock);
       rst_ring_n = 1'b1;
-      repeat (4) @(negedge clk_ring);
+      repeat (4) @(negedge ring_clock);
       release_line_reset();
       wait_ready();
     endtask
 
     // Return just after the falling edge before ring edge target - 1, so that ring_drive puts byte 0 on target
     static task automatic ring_wait_for_edge(longint target);
-      while (ring_cycle < target - 1) @(negedge clk_ring);
+      while (ring_cycle < target - 1) @(negedge ring_clock);
       if (ring_cycle != target - 1) fail($sformatf("ring edge %0d already passed", target));
     endtask
 
@@ -1357,13 +1435,13 @@ module hearnet_tb;
     static task automatic wait_passes(int sub, int count, output bit ok);
       int target;
       target = sample_cycle_q[sub].size() + count;
-      while (sample_cycle_q[sub].size() < target && playing) @(posedge clk_line);
+      while (sample_cycle_q[sub].size() < target && playing) @(posedge line_clock);
       ok = sample_cycle_q[sub].size() >= target;
     endtask
 
     static task automatic request_pause();
       pause_req = 1;
-      while (!paused && playing) @(posedge clk_line);
+      while (!paused && playing) @(posedge line_clock);
     endtask
 
     // Runs
@@ -1432,19 +1510,19 @@ module hearnet_tb;
       case_end_checks();
 
       // OVERRUNS holds at 0xFFFF: unlock with a misplaced block start, then keep sb_valid high
-      @(negedge clk_line);
+      @(negedge line_clock);
       sb_valid = 1'b1;
       sb_block_start = 1'b1;
       sb_index = 6'd5;
       if (locked_model) err_count++;
       locked_model = 0;
-      @(negedge clk_line);
+      @(negedge line_clock);
       sb_valid = 1'b0;
-      @(negedge clk_line);
-      @(negedge clk_line);
+      @(negedge line_clock);
+      @(negedge line_clock);
       arm_watchdog(70000.0 * line_period + 200000.0);
       sb_valid = 1'b1;
-      repeat (65540) @(negedge clk_line);
+      repeat (65540) @(negedge line_clock);
       ovr_count += 65539;
       idle_input();
       stop_input();
@@ -1473,15 +1551,24 @@ module hearnet_tb;
       return -1;
     endfunction
 
-    // Two plays of the case. In the first, coef_ready goes low as a row of a subband that will be cancelled
-    // is offered, and stays low across three block ends up to the one that cancels it and other waiting
-    // marks: the part-sent row must be completed and no other cancelled row sent. In the second,
+    // Two plays of the case. In the first, coef_ready is low over the first block end with marks, which
+    // must still offer its first beat in time. Later it goes low as a row of a subband that will be
+    // cancelled is offered, and stays low across three block ends up to the one that cancels it and other
+    // waiting marks: the part-sent row must be completed and no other cancelled row sent. In the second,
     // coef_ready is random with long low stretches.
     static task automatic test_backpressure();
       int cancel_entry;
       bit [63:0] marked;
       int hit_frame;
+      int first_frame;
       load_case("backpressure", 0);
+
+      // Low from the start of the last frame to well past the latency bound
+      first_frame = -1;
+      for (int e = 0; e < n_marks && first_frame < 0; e++)
+        if (marks_mem[e][207:144] != 0) first_frame = int'(marks_mem[e][239:216]);
+      early_low_from = first_line_of_frame(first_frame);
+      early_low_to = line_of(first_frame, 63) + 2 * SWAP_LATENCY_MAX;
       cancel_entry = -1;
       marked = '0;
       for (int e = 0; e < n_marks; e++) begin
@@ -1510,11 +1597,15 @@ module hearnet_tb;
         fail($sformatf("backpressure: waiting marks cancelled by %0d retrains and %0d losses", cancel_hits_retrain,
                        cancel_hits_loss));
       if (partly_sent_hits == 0) fail("backpressure: no row was part-sent when its subband was cancelled");
+      if (lat_ready_low == 0) fail("backpressure: no block end with marks was measured with coef_ready low");
+      if (chain_checked == 0) fail("backpressure: no second buffered row was seen to follow the first");
       $display("backpressure: %0d cancels of waiting marks with coef_ready low, %0d of part-sent rows",
                cancel_hits_low, partly_sent_hits);
 
       line_reset_pulse();
       wait_ready();
+      early_low_from = -1;
+      early_low_to = -1;
       stall_subs = '0;
       stall_arm_line = -1;
       ready_low_from = -1;
@@ -1664,6 +1755,24 @@ module hearnet_tb;
           if (q[i].in_bytes[0] == 0 && q[i].in_bytes[1] == OP_READ && (q[i].status() != ST_DONE || q[i].data() != ID_VALUE))
             fail($sformatf("pipelined read of ID gave status %02x data %08x", q[i].status(), q[i].data()));
       end
+
+      // DECIDE written back to back with two CORR_THRESH values, read between them and after
+      begin
+        RingPkt q [5];
+        bit [31:0] values [5];
+        values = '{32'h0155_0213, 32'h0, 32'h02AA_0324, 32'h0, DECIDE_RESET};
+        ring_acquire();
+        for (int i = 0; i < 5; i++) begin
+          q[i] = new(8'h00, (i % 2) ? OP_READ : OP_WRITE, A_DECIDE, values[i]);
+          ring_drive(q[i]);
+        end
+        for (int i = 0; i < 5; i++) ring_wait(q[i]);
+        ring_release();
+        for (int i = 0; i < 5; i++)
+          if (q[i].status() != ST_DONE) fail($sformatf("pipelined access %s answered %02x", q[i].text(), q[i].status()));
+        if (q[1].data() != 32'h0155_0213 || q[3].data() != 32'h02AA_0324)
+          fail($sformatf("pipelined reads of DECIDE gave %08x and %08x", q[1].data(), q[3].data()));
+      end
       check_reset_values();
     endtask
 
@@ -1674,7 +1783,7 @@ module hearnet_tb;
       real saved;
       saved = line_period;
       line_period = 400.0;
-      repeat (2) @(posedge clk_line);
+      repeat (2) @(posedge line_clock);
       first = new(8'h00, OP_WRITE, A_DECIDE, 32'h0000_0123);
       second = new(8'h00, OP_WRITE, A_STEP, 32'h0000_0044);
       ring_acquire();
@@ -1684,9 +1793,9 @@ module hearnet_tb;
       ring_wait(second);
       ring_release();
       if (second.status() != ST_BUSY) fail($sformatf("second request within one access answered %02x, not busy", second.status()));
-      repeat (120) @(posedge clk_ring);
+      repeat (120) @(posedge ring_clock);
       line_period = saved;
-      repeat (20) @(posedge clk_line);
+      repeat (20) @(posedge line_clock);
       shadow_write(A_DECIDE, 32'h0000_0123);
       reg_expect(A_STEP, STEP_RESET);
       reg_expect(A_DECIDE, 32'h0000_0123);
@@ -1705,9 +1814,9 @@ module hearnet_tb;
       rst_ring_n = 1'b0;
       reset_model();
       shadow_reset();
-      repeat (4) @(negedge clk_ring);
+      repeat (4) @(negedge ring_clock);
       rst_ring_n = 1'b1;
-      repeat (4) @(negedge clk_ring);
+      repeat (4) @(negedge ring_clock);
       ring_expect_status(OP_READ, A_ID, 32'h0, ST_NOT_READY);
       ring_expect_status(OP_WRITE, A_CTRL, 32'h0, ST_NOT_READY);
       ring_packet(8'h01, OP_READ, A_ID, 32'h0, p);
@@ -1768,7 +1877,7 @@ module hearnet_tb;
       bit ok;
       int seen;
       seen = snap_watch_count;
-      while (snap_watch_count == seen && playing) @(posedge clk_line);
+      while (snap_watch_count == seen && playing) @(posedge line_clock);
       if (snap_watch_count == seen) begin
         fail($sformatf("case made no SNAP_CTRL write for subband %0d", sub));
         return;
@@ -1798,13 +1907,13 @@ module hearnet_tb;
     static task automatic clearing_probe(int offset, output bit accepted);
       bit [31:0] value;
       line_reset_pulse();
-      while (line_cycle < line_release_cycle + offset) @(negedge clk_line);
+      while (line_cycle < line_release_cycle + offset) @(negedge line_clock);
       sb_valid = 1'b1;
       sb_block_start = 1'b1;
       sb_index = 6'd0;
-      @(negedge clk_line);
+      @(negedge line_clock);
       sb_valid = 1'b0;
-      while (line_cycle < line_release_cycle + CLEAR_CYCLES + 40) @(negedge clk_line);
+      while (line_cycle < line_release_cycle + CLEAR_CYCLES + 40) @(negedge line_clock);
       reg_read(A_SAMPLES, value);
       accepted = value == 1;
       if (value > 1) fail($sformatf("SAMPLES %0d after one block start", value));
@@ -1846,18 +1955,18 @@ module hearnet_tb;
       ready_time = line_release_time + clear_offset * line_period;
       fork
         if (with_sample) begin
-          while (line_cycle < line_release_cycle + clear_offset) @(negedge clk_line);
+          while (line_cycle < line_release_cycle + clear_offset) @(negedge line_clock);
           sb_valid = 1'b1;
           sb_block_start = 1'b1;
           sb_index = 6'd0;
-          @(negedge clk_line);
+          @(negedge line_clock);
           sb_valid = 1'b0;
         end
         begin
           // byte 8 is sampled 360 ns after the rising edge at which driving starts
           ring_acquire();
-          @(posedge clk_ring);
-          while ($realtime + 360.0 <= ready_time) @(posedge clk_ring);
+          @(posedge ring_clock);
+          while ($realtime + 360.0 <= ready_time) @(posedge ring_clock);
           p = new(8'h00, OP_READ, A_ID, 32'h0);
           ring_drive(p);
           ring_wait(p);
@@ -1903,7 +2012,7 @@ module hearnet_tb;
       for (int extra = 0; extra < 2; extra++) begin
         for (int k = 0; k <= extra; k++) reg_expect(A_ID, ID_VALUE);
         line_reset_pulse();
-        repeat (CLEAR_CYCLES + 40) @(posedge clk_line);
+        repeat (CLEAR_CYCLES + 40) @(posedge line_clock);
         reg_expect(A_BLOCK_FRAMES, 32'd16);
         reg_expect(A_STEP, STEP_RESET);
       end
@@ -1913,7 +2022,7 @@ module hearnet_tb;
       p = new(8'h00, OP_READ, A_CTRL, 32'h0);
       ring_acquire();
       ring_drive(p);
-      @(negedge clk_line);
+      @(negedge line_clock);
       assert_line_reset();
       ring_wait(p);
       ring_release();
@@ -1935,12 +2044,12 @@ module hearnet_tb;
       fork
         play_case();
         begin
-          while (playing && last_line_driven < mid_line) @(posedge clk_line);
+          while (playing && last_line_driven < mid_line) @(posedge line_clock);
           p = new(8'h00, OP_WRITE, A_DECIDE, 32'h0000_0155);
           ring_acquire();
           ring_drive(p);
           abort_play = 1;
-          @(negedge clk_line);
+          @(negedge line_clock);
           assert_line_reset();
           ring_wait(p);
           ring_release();
@@ -1952,14 +2061,14 @@ module hearnet_tb;
 
       // Input goes on through reset and clearing and must be ignored
       repeat (8) begin
-        @(negedge clk_line);
+        @(negedge line_clock);
         garbage_input();
       end
       release_line_reset();
       fork
         begin
           while (line_cycle < line_release_cycle + (clear_offset < 0 ? CLEAR_CYCLES : clear_offset) - 4) begin
-            @(negedge clk_line);
+            @(negedge line_clock);
             garbage_input();
           end
           sb_valid = 1'b0;
@@ -1975,15 +2084,15 @@ module hearnet_tb;
       fork
         play_case();
         begin
-          while (!(in_row && row_tap >= 2) && playing) @(posedge clk_line);
+          while (!(in_row && row_tap >= 2) && playing) @(posedge line_clock);
           if (!in_row) fail("replay case sent no row, so there was no reset in mid-swap");
           abort_play = 1;
-          @(negedge clk_line);
+          @(negedge line_clock);
           assert_line_reset();
         end
       join
       abort_play = 0;
-      repeat (8) @(negedge clk_line);
+      repeat (8) @(negedge line_clock);
       release_line_reset();
       first_cycle_after_ready(0);
 
@@ -2008,10 +2117,10 @@ module hearnet_tb;
         ring_drive(cut, cut_at);
       end else begin
         ring_drive(cut);
-        repeat (2) @(negedge clk_ring);
+        repeat (2) @(negedge ring_clock);
         rst_ring_n = 1'b0;
       end
-      repeat (4) @(negedge clk_ring);
+      repeat (4) @(negedge ring_clock);
       rst_ring_n = 1'b1;
       released = ring_cycle;
       ring_wait_for_edge(released + 2);
@@ -2042,7 +2151,7 @@ module hearnet_tb;
       fork
         play_case();
         begin
-          repeat (300) @(posedge clk_line);
+          repeat (300) @(posedge line_clock);
 
           // Write cut before its last byte: not done
           ring_reset_then_access(5, OP_WRITE, A_SNAP_CTRL, 32'd17, OP_READ, A_SNAP_CTRL, 32'h0, next, done_at);
@@ -2062,12 +2171,12 @@ module hearnet_tb;
           // A whole packet while rst_ring_n is low is ignored
           whole = new(8'h00, OP_WRITE, A_SNAP_CTRL, 32'd33);
           ring_acquire();
-          @(negedge clk_ring);
+          @(negedge ring_clock);
           rst_ring_n = 1'b0;
           ring_drive(whole);
-          repeat (2) @(negedge clk_ring);
+          repeat (2) @(negedge ring_clock);
           rst_ring_n = 1'b1;
-          repeat (3) @(negedge clk_ring);
+          repeat (3) @(negedge ring_clock);
           ring_release();
           if (!whole.lost) fail("packet sent while rst_ring_n was low came out");
           reg_expect(A_SNAP_CTRL, {26'd0, shadow_snap_sub}, 32'h3F);
@@ -2080,11 +2189,11 @@ module hearnet_tb;
           if (!ok) fail("case ended before subband 9 passed twice");
           request_pause();
           ring_acquire();
-          @(negedge clk_ring);
+          @(negedge ring_clock);
           rst_ring_n = 1'b0;
-          repeat (4) @(negedge clk_ring);
+          repeat (4) @(negedge ring_clock);
           rst_ring_n = 1'b1;
-          repeat (6) @(negedge clk_ring);
+          repeat (6) @(negedge ring_clock);
           ring_release();
           reg_expect(A_SNAP_CTRL, 32'h8000_0009);
           check_counters_now();
@@ -2098,6 +2207,135 @@ module hearnet_tb;
       case_end_checks();
     endtask
 
+    // Test-mode run
+
+    // A request for this node with the line side up. clk_line then runs on the 40 ns scan clock, far
+    // slower than specified, so the answer may miss the status byte and leave as busy while the access
+    // still completes. The result is read back after leaving test mode.
+    static task automatic scan_access(bit [7:0] op, bit [15:0] addr, bit [31:0] data);
+      RingPkt p;
+      ring_packet(8'h00, op, addr, data, p);
+      if (p.status() == ST_BUSY) scan_busy++;
+      else if (p.status() == ST_DONE) scan_done++;
+      else fail($sformatf("%s in test mode answered with status %02x", p.text(), p.status()));
+      if (!p.lost && p.opcode() != (op | 8'h80))
+        fail($sformatf("%s in test mode answered with opcode %02x", p.text(), p.opcode()));
+      if (op == OP_WRITE) shadow_write(addr, data);
+      else if (p.status() == ST_DONE && p.data() != shadow_value(addr))
+        fail($sformatf("%s in test mode read %08x, expected %08x", p.text(), p.data(), shadow_value(addr)));
+    endtask
+
+    // Two samples and an overrun, driven with no case behind them
+    static task automatic scan_mode_input();
+      @(negedge line_clock);
+      sb_valid = 1'b1;
+      sb_block_start = 1'b1;
+      sb_index = 6'd0;
+      sb_data = {rnd(), rnd(), rnd()};
+      @(negedge line_clock);
+      sb_valid = 1'b0;
+      sb_block_start = 1'b0;
+      @(negedge line_clock);
+      sb_valid = 1'b1;
+      sb_index = 6'd1;
+      @(negedge line_clock);
+      sb_index = 6'd2;
+      @(negedge line_clock);
+      sb_valid = 1'b0;
+      repeat (40) @(negedge line_clock);
+    endtask
+
+    // The mux select changes while clk_scan, clk_line and clk_ring are all low, so that neither tree
+    // sees an extra edge. The ring stays ours meanwhile.
+    static task automatic set_test_mode(bit on);
+      ring_acquire();
+      do @(negedge clk_line); while (clk_scan !== 1'b0 || clk_ring !== 1'b0);
+      test_mode = on;
+      repeat (4) @(negedge ring_clock);
+      ring_release();
+    endtask
+
+    // Both domains run on clk_scan while clk_line and clk_ring keep their own periods. The reset
+    // synchronisers are bypassed, so a reset releases on the pin instead of two edges later.
+    // Results are read back in functional mode.
+    static task automatic test_scan_mode();
+      RingPkt p;
+      RingPkt passing;
+      longint due;
+      test_mode = 1'b1;
+      scan_en = 1'b0;
+      rst_line_n = 1'b0;
+      rst_ring_n = 1'b0;
+      reset_model();
+      shadow_reset();
+      repeat (4) @(negedge ring_clock);
+
+      // Ring released alone, with a packet on the first edge after the pin
+      p = new(8'h02, OP_READ, A_ID, 32'h5A0F_C3E1);
+      ring_acquire();
+      ring_drive(p, -1, 0);
+      ring_wait(p);
+      ring_release();
+      if (p.lost || p.out_bytes[0] != 8'h01)
+        fail($sformatf("packet for another node left with hop %02x in test mode", p.out_bytes[0]));
+      ring_expect_status(OP_READ, A_ID, 32'h0, ST_NOT_READY);
+      ring_expect_status(OP_WRITE, A_CTRL, 32'h0, ST_NOT_READY);
+
+      // Line side released and cleared, then register writes and input on clk_scan
+      release_line_reset();
+      ring_expect_status(OP_READ, A_ID, 32'h0, ST_NOT_READY);
+      repeat (CLEAR_CYCLES + 40) @(negedge line_clock);
+      scan_access(OP_WRITE, A_CTRL, 32'h0);
+      scan_access(OP_WRITE, A_DECIDE, 32'h0155_0213);
+      scan_access(OP_WRITE, A_SNAP_CTRL, 32'd2);
+      scan_access(OP_READ, A_DECIDE, 32'h0);
+      scan_mode_input();
+
+      // Ring reset with a forwarded packet on its way out: ring_out must drop in the same instant
+      passing = new(8'h03, OP_WRITE, A_STEP, 32'hA5A5_A5A5);
+      ring_acquire();
+      ring_drive(passing);
+      due = passing.start_cycle + RING_LATENCY + 5;
+      while (ring_cycle < due) @(negedge ring_clock);
+      if (ring_out_data !== 8'hA5) fail($sformatf("ring_out_data %02x where data byte a5 was due", ring_out_data));
+      rst_ring_n = 1'b0;
+      #1.0;
+      if (ring_out_frame !== 1'b0 || ring_out_data !== 8'h00)
+        fail($sformatf("ring output %b/%02x 1 ns after rst_ring_n fell", ring_out_frame, ring_out_data));
+      repeat (3) @(negedge ring_clock);
+
+      // Released with a request whose first byte meets the first edge after the pin
+      p = new(8'h00, OP_READ, A_ID, 32'h0);
+      ring_drive(p, -1, 0);
+      ring_wait(p);
+      ring_release();
+      if (p.lost || p.opcode() != OP_READ_RESP || (p.status() != ST_DONE && p.status() != ST_BUSY))
+        fail($sformatf("read on the first edge after rst_ring_n rose: opcode %02x status %02x", p.opcode(), p.status()));
+      if (!passing.lost) fail("packet inside the node survived rst_ring_n");
+
+      // What test mode did
+      $display("scan_mode: %0d requests answered busy and %0d done with the line side up", scan_busy, scan_done);
+      set_test_mode(0);
+      check_rw_registers();
+      reg_expect(A_SAMPLES, 32'd2);
+      reg_expect(A_OVERRUNS, 32'd1);
+      reg_expect(A_INPUT_ERRORS, 32'd0);
+      reg_expect(A_STATUS, 32'h3);
+      reg_expect(A_SNAP_CTRL, 32'd2);
+
+      // Line reset alone in test mode: requests are not ready and forwarding goes on
+      set_test_mode(1);
+      @(negedge line_clock);
+      assert_line_reset();
+      ring_expect_status(OP_READ, A_CTRL, 32'h0, ST_NOT_READY);
+      ring_packet(8'h01, OP_WRITE, A_CTRL, 32'h0, p);
+      release_line_reset();
+      ring_expect_status(OP_READ, A_CTRL, 32'h0, ST_NOT_READY);
+      repeat (CLEAR_CYCLES + 40) @(negedge line_clock);
+      set_test_mode(0);
+      check_reset_values();
+    endtask
+
   endclass
 
   // ---------------------------------------------------------------------------
@@ -2107,7 +2345,7 @@ module hearnet_tb;
   // Ring output, at every ring edge
   initial begin
     forever begin
-      @(posedge clk_ring);
+      @(posedge ring_clock);
       Bench::ring_watch(ring_cycle);
     end
   end
@@ -2115,7 +2353,7 @@ module hearnet_tb;
   // Idle bytes are random, since the node must ignore them
   initial begin
     forever begin
-      @(negedge clk_ring);
+      @(negedge ring_clock);
       if (!ring_driving) begin
         ring_in_frame = 1'b0;
         ring_in_data = rnd() & 8'hFF;
@@ -2126,7 +2364,7 @@ module hearnet_tb;
   // coef_ready
   initial begin
     forever begin
-      @(negedge clk_line);
+      @(negedge line_clock);
       case (ready_mode)
         READY_HIGH: coef_ready = 1'b1;
         READY_LOW: coef_ready = 1'b0;
@@ -2149,7 +2387,7 @@ module hearnet_tb;
   // Coefficient port, at every line edge
   initial begin
     forever begin
-      @(posedge clk_line);
+      @(posedge line_clock);
       Bench::coef_watch(line_cycle);
     end
   end
@@ -2178,6 +2416,7 @@ module hearnet_tb;
       "ring": Bench::test_ring();
       "reset_line": Bench::test_reset_line();
       "reset_ring": Bench::test_reset_ring();
+      "scan_mode": Bench::test_scan_mode();
       default: fail({"unknown test ", test_name});
     endcase
     finish_bench();
