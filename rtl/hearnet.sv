@@ -229,7 +229,6 @@ module hearnet (
   hn_swap u_swap (
     .clk(clk_line_tree),
     .rst_n(line_rst_n),
-    .scan_en(scan_en),
     .clearing(clearing),
     .locked(locked),
     .evt_valid(evt_valid),

@@ -5,7 +5,6 @@
 module hn_swap (
   input  logic                          clk,
   input  logic                          rst_n,
-  input  logic                          scan_en,
   input  logic                          clearing,
   input  logic                          locked,
 
@@ -124,19 +123,10 @@ module hn_swap (
   assign load_last = advance && sending && (tap_next == LAST_TAP);
 
   // Port registers
-  // coef_ready arrives late in the cycle, so it only enables the clock of the port
-  // registers and stays off their data inputs. The fields are zero between beats, so an
-  // idle port does not toggle.
-  logic port_clk;
-
-  hn_clock_gate u_port_gate (
-    .clk(clk),
-    .en(advance || clearing),
-    .test_en(scan_en),
-    .gclk(port_clk)
-  );
-
-  always_ff @(posedge port_clk or negedge rst_n) begin
+  // The fields are zero between beats, so an idle port does not toggle. coef_ready arrives
+  // late, so it only enables these registers; a clock gate would see it against an earlier
+  // clock than the registers' own.
+  always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       coef_valid <= 1'b0;
       coef_addr <= '0;
@@ -147,7 +137,7 @@ module hn_swap (
       coef_addr <= '0;
       coef_data <= '0;
       coef_cmd <= '0;
-    end else begin
+    end else if (advance) begin
       coef_valid <= beat_go;
       coef_addr <= beat_go ? {beat_sub, beat_tap} : '0;
       coef_data[63:32] <= beat_go ? 32'(signed'(beat_value[COEF_W-1:0])) : '0;

@@ -40,3 +40,38 @@ reason = "scan flops, chains and lockup latches are added by the layout flow aft
 what = "latch"
 names = ["scan_lockup_*"]
 reason = "lockup latches where a scan chain passes from the clk_ring tree to the clk_line tree"
+
+# Crossings between clk_line and clk_ring, and the asynchronous resets
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_regs.ack_toggle", "u_regs.line_up", "u_ring_node.req_toggle"]
+reason = "request and acknowledge toggles, and the line side's ready level, each through a two-stage hn_sync"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_line_n"]
+to = ["u_rst_line_sync.sync_meta", "u_rst_line_sync.sync_out"]
+reason = "outside reset pin, asserted asynchronously and released through the line reset synchroniser"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_ring_n"]
+to = ["u_rst_ring_sync.sync_meta", "u_rst_ring_sync.sync_out"]
+reason = "outside reset pin, asserted asynchronously and released through the ring reset synchroniser"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_ring_node.ring_up"]
+reason = "the ring side's up level resets the line side's request synchronisers, so a ring reset blocks requests and realigns the toggles"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.ack_rdata", "u_regs.ack_status"]
+to = ["u_ring_node.response_data", "u_ring_node.response_status"]
+reason = "answer held on the line side until the ring side sees the acknowledge toggle through its synchroniser"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring_node.req_addr", "u_ring_node.req_wdata", "u_ring_node.req_write"]
+to = ["u_regs.cmd_addr", "u_regs.cmd_low", "u_regs.cmd_thresh", "u_regs.cmd_write"]
+reason = "request held on the ring side until the line side takes it on the request toggle's synchroniser output"
