@@ -9,6 +9,8 @@ include tools/tools.mk
 include flow/settings.mk
 -include tb/bench.mk
 -include tests/checks.mk
+-include tests/signoff_checks.mk
+include ci.mk
 
 # Kit
 # The layout reads the same views of the kit as sign-off does: those of the flow's platform.
@@ -33,7 +35,7 @@ export FLOW_OUT := build/flow
 FLOW_LAST ?= grt
 LAYOUT_COMMON := flow/common.tcl $(LAYOUT_TOOL_TCL)
 
-.PHONY: synth floorplan scan pdn place grt cts route flow pictures check-floorplan signoff-early clean-flow FORCE
+.PHONY: synth floorplan scan pdn place grt cts route gds flow pictures check-floorplan signoff-early clean-flow FORCE
 
 synth: $(NETLIST)
 floorplan: $(FLOW_OUT)/1_floorplan.odb
@@ -43,6 +45,7 @@ place: $(FLOW_OUT)/4_place.odb
 grt: $(FLOW_OUT)/5_grt.odb
 cts: $(FLOW_OUT)/6_cts.odb
 route: $(FLOW_OUT)/7_route.odb
+gds: $(FLOW_OUT)/hearnet.gds
 flow: $(FLOW_LAST)
 
 # Stamps
@@ -110,16 +113,26 @@ $(FLOW_OUT)/5_grt.odb: $(FLOW_OUT)/5_grt.sum
 
 # Clock tree and detailed route
 $(FLOW_OUT)/6_cts.sum: $(FLOW_OUT)/5_grt.odb FORCE
-	$(call stamp,$(FLOW_OUT)/5_grt.odb flow/cts.tcl flow/tree.tcl flow/hold.tcl $(LAYOUT_COMMON) $(SDC_FUNC) $(SDC_SHIFT),$(CTS_SETTINGS))
+	$(call stamp,$(FLOW_OUT)/5_grt.odb flow/cts.tcl flow/tree.tcl flow/hold.tcl flow/regions.tcl $(LAYOUT_COMMON) $(SDC_FUNC) $(SDC_SHIFT),$(CTS_SETTINGS))
 
 $(FLOW_OUT)/6_cts.odb: $(FLOW_OUT)/6_cts.sum
 	$(call run_layout,6_cts,cts)
 
 $(FLOW_OUT)/7_route.sum: $(FLOW_OUT)/6_cts.odb FORCE
-	$(call stamp,$(FLOW_OUT)/6_cts.odb flow/route.tcl $(LAYOUT_COMMON) $(SDC_FUNC),GRT_ADJUSTMENTS)
+	$(call stamp,$(FLOW_OUT)/6_cts.odb flow/route.tcl flow/regions.tcl flow/tree.tcl flow/hold.tcl $(LAYOUT_COMMON) $(SDC_FUNC) $(SDC_SHIFT),$(ROUTE_SETTINGS))
 
 $(FLOW_OUT)/7_route.odb: $(FLOW_OUT)/7_route.sum
 	$(call run_layout,7_route,route)
+
+# GDS
+GDS_FILES := $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds $(foreach macro,$(MACROS),$(PLATFORM_DIR)/gds/$(macro).gds)
+
+$(FLOW_OUT)/hearnet.gds: $(FLOW_OUT)/7_route.odb flow/gds.py
+	@echo "gds of hearnet"
+	@$(GDS_RUN) -r flow/gds.py -rd design=$(FLOW_OUT)/7_route.def -rd out=$@ -rd platform=$(PLATFORM_DIR) \
+		-rd lefs="$(TECH_LEF) $(CELL_LEF) $(MACRO_LEFS)" -rd gds="$(GDS_FILES)" > $(FLOW_OUT)/gds.log 2>&1 \
+		|| { tail -20 $(FLOW_OUT)/gds.log; rm -f $@; exit 1; }
+	@tail -1 $(FLOW_OUT)/gds.log
 
 # Pictures of every stage that has a DEF
 pictures:

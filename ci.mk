@@ -1,0 +1,49 @@
+# Continuous integration and the whole sign-off, included by the Makefile
+
+SIGNOFF := signoff
+SIGNOFF_CONFIG := signoff/hearnet.toml
+SIGNOFF_JOBS ?= 4
+
+.PHONY: ci ci-model ci-bench ci-flow ci-early ci-checks flow-checks flow-gate flow-gate-bad signoff
+
+ci: ci-model ci-bench ci-flow ci-early ci-checks
+
+# Model and generated cases
+ci-model:
+	python3 model/gen_cases.py --check
+	python3 -m pytest -q tests/test_model.py
+
+# Sign-off on the RTL and the testbench
+ci-bench:
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --only lock,design,bench,coverage,mutants --out build/signoff_ci
+
+# Layout at full size through detailed routing, held to the pending list
+ci-flow:
+	$(MAKE) flow FLOW_LAST=route
+	$(MAKE) flow-gate flow-gate-bad
+
+flow-checks: $(FLOW_OUT)/7_route.odb
+	$(LAYOUT_RUN) flow/final_checks.tcl > $(FLOW_OUT)/final_checks.log 2>&1 \
+		|| { tail -30 $(FLOW_OUT)/final_checks.log; exit 1; }
+
+flow-gate: flow-checks
+	python3 tests/flow_gate.py --checks $(FLOW_OUT)/final_checks.log --pending signoff/pending
+
+flow-gate-bad:
+	! python3 tests/flow_gate.py --checks tests/cases/flow_gate_bad/checks.log \
+		--pending tests/cases/flow_gate_bad/pending > build/flow_gate_bad.log
+	grep -q "FAIL  unrouted_nets 3" build/flow_gate_bad.log
+	@echo "PASS flow-gate-bad: an unlisted open net fails the gate"
+
+# Constraints and taps on the placed design
+ci-early: $(FLOW_OUT)/4_place.odb
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --early $(FLOW_OUT)/4_place.def --out build/signoff_early
+
+# Project checks
+ci-checks: check-floorplan scan-check scan-check-bad xcheck xcheck-bad
+
+# Everything from a clean checkout to GDS, then the whole sign-off and the project's checks
+signoff:
+	$(MAKE) flow FLOW_LAST=gds
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --out build/signoff/hearnet
+	$(MAKE) ci-checks
