@@ -1,0 +1,17 @@
+VERSION 5.8 ;
+DIVIDERCHAR "/" ;
+BUSBITCHARS "[]" ;
+DESIGN hold_bad ;
+UNITS DISTANCE MICRONS 1000 ;
+DIEAREA ( 0 0 ) ( 100000 100000 ) ;
+COMPONENTS 8 ;
+    - u_mem RM_IHPSG13_1P_64x64_c2_bm_bist + FIXED ( 10000 10000 ) N ;
+    - u_capture.sample\[0\]$_DFF_PN0_ sg13g2_dfrbpq_1 + PLACED ( 0 0 ) N ;
+    - u_capture.sample\[1\]$_DFF_PN0_ sg13g2_dfrbpq_1 + PLACED ( 12960 0 ) N ;
+    - u_capture.sample\[2\]$_DFF_PN0_ sg13g2_dfrbpq_1 + PLACED ( 25920 0 ) N ;
+    - _0001_ sg13g2_nand2_1 + PLACED ( 38880 0 ) N ;
+    - hold_macro_1_7 sg13g2_dlygate4sd3_1 + PLACED ( 0 3780 ) FS ;
+    - hold_scan_1_8 sg13g2_dlygate4sd3_1 + PLACED ( 4320 3780 ) FS ;
+    - FILLER_0_0 sg13g2_fill_1 + PLACED ( 40800 0 ) N ;
+END COMPONENTS
+END DESIGN

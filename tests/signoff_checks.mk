@@ -1,0 +1,161 @@
+# Equivalence, clock tree and hold-fix checks of the layout, each with a bad input it must catch
+
+include tools/equiv.mk
+
+EQ_DIR := build/eq
+CLK_DIR := build/clk
+SIGNOFF_THREADS := 4
+
+.PHONY: equiv equiv-synth equiv-bad clock-report hold-table hold-table-bad
+
+equiv equiv-synth equiv-bad clock-report hold-table hold-table-bad: LAYOUT_THREADS = $(SIGNOFF_THREADS)
+
+# One check: name $1, log $2, steps in variable $3, and with $4 set the whole log on the screen.
+# The steps run under set -e with their output in the log, and the trap prints exactly one
+# PASS or FAIL line, so that a crash or time-out anywhere fails the check too.
+define signoff_check
+@mkdir -p $(dir $2); set -eo pipefail; start=$$(date +%s); exec 3>&1 > $2 2>&1; \
+trap 'status=$$?; exec >&3 2>&1; seconds=$$(( $$(date +%s) - start )); \
+	last=$$(grep -v "^[[:space:]]*$$" $2 | tail -n 1); \
+	if [ $$status -eq 0 ]; then \
+		if [ -n "$4" ]; then cat $2; echo "PASS $1 ($$seconds s)"; \
+		else echo "PASS $1: $$last ($$seconds s)"; fi; \
+	else \
+		if [ -n "$4" ]; then cat $2; else tail -n 20 $2; fi; \
+		echo "FAIL $1: exit $$status after $$seconds s, see $2"; \
+	fi; \
+	exit $$status' EXIT; \
+$($3)
+endef
+
+# Newest layout database among stages $1, into $$stage. One older than the placement belongs
+# to an earlier run of the flow.
+signoff_stage = \
+	stage=$$(cd $(FLOW_OUT) 2>/dev/null && ls -t $(addsuffix .odb,$1) 2>/dev/null | head -n 1 || true); \
+	stage=$${stage%.odb}; \
+	if [ -z "$$stage" ] || [ $(FLOW_OUT)/$$stage.odb -ot $(FLOW_OUT)/4_place.odb ]; then \
+		echo "no layout database of $1 as new as the placement in $(FLOW_OUT)"; exit 1; \
+	fi
+
+# Copy of $1 to $2, taken while the flow may be rewriting the original
+signoff_copy = \
+	[ -f $1 ] || { echo "$1 is missing"; exit 1; }; \
+	before=$$(stat -c %.9Y $1); \
+	cp $1 $2; \
+	[ "$$(stat -c %.9Y $1)" = "$$before" ] || { echo "$1 changed while it was copied"; exit 1; }
+
+# Equivalence
+# The RTL against the newest netlist of the layout, with scan held off: the scan outputs are
+# taken off both sides, and scan_en and test_mode are held low.
+EQUIV_TOP := hearnet
+EQUIV_FILES = $(RTL)
+EQUIV_SDC = $(SDC_FUNC)
+EQUIV_LIBS = $(SLOW_LIBS)
+EQUIV_CLOCKS = $(shell python3 -c 'import json; print(" ".join(c["port"] for c in json.load(open("design.json"))["clocks"]))')
+EQUIV_CONSTANTS := scan_en=0 test_mode=0
+EQUIV_REMOVED := scan_out
+EQUIV_STAGES ?= 7_route 6_cts 4_place
+
+equiv_layout_steps = \
+	$(call signoff_stage,$(EQUIV_STAGES)); \
+	mkdir -p $(EQ_DIR)/layout; \
+	$(call signoff_copy,$(FLOW_OUT)/$$stage.odb,$(EQ_DIR)/layout/hearnet.odb); \
+	NETLIST_DB=$(EQ_DIR)/layout/hearnet.odb NETLIST_VERILOG=$(EQ_DIR)/layout/hearnet.v \
+		timeout 900 $(LAYOUT_RUN) flow/write_netlist.tcl > $(EQ_DIR)/layout/write_netlist.log 2>&1 \
+		|| { tail -20 $(EQ_DIR)/layout/write_netlist.log; exit 1; }; \
+	$(call equiv_run,$(EQ_DIR)/layout,$(EQ_DIR)/layout/hearnet.v); \
+	[ "$$(cat $(EQ_DIR)/layout/exit)" = $(EQUIV_EQUAL) ]; \
+	echo "netlist of $(FLOW_OUT)/$$stage.odb equal to the RTL"
+
+equiv:
+	$(call signoff_check,$@,$(EQ_DIR)/layout/check.log,equiv_layout_steps)
+
+equiv_synth_steps = \
+	mkdir -p $(EQ_DIR)/synth; \
+	$(call signoff_copy,$(NETLIST),$(EQ_DIR)/synth/hearnet.v); \
+	$(call equiv_run,$(EQ_DIR)/synth,$(EQ_DIR)/synth/hearnet.v); \
+	[ "$$(cat $(EQ_DIR)/synth/exit)" = $(EQUIV_EQUAL) ]; \
+	echo "$(NETLIST) equal to the RTL"
+
+equiv-synth:
+	$(call signoff_check,$@,$(EQ_DIR)/synth/check.log,equiv_synth_steps)
+
+# Broken netlist
+# The gate in front of the register that drives coef_valid is swapped for its complement in a
+# copy of the synthesis netlist, and the check must prove the difference, not merely fail.
+EQUIV_BREAK_PORT := coef_valid
+
+equiv_bad_steps = \
+	mkdir -p $(EQ_DIR)/bad; \
+	$(call signoff_copy,$(NETLIST),$(EQ_DIR)/bad/hearnet.v); \
+	$(call equiv_run,$(EQ_DIR)/bad,$(EQ_DIR)/bad/hearnet.v,--break-before $(EQUIV_BREAK_PORT)); \
+	[ "$$(cat $(EQ_DIR)/bad/exit)" = $(EQUIV_DIFFERS) ] \
+		|| { echo "the broken netlist was not proven different"; exit 1; }; \
+	echo "the broken netlist is proven different from the RTL"
+
+equiv-bad:
+	$(call signoff_check,$@,$(EQ_DIR)/bad/check.log,equiv_bad_steps)
+
+# Clock trees
+# In each mode and corner, from the newest database with a clock tree. CLOCK_LAYOUT names
+# another database, and CLOCK_LIMITS passes other limits (see tests/clock_report.py --help).
+CLOCK_LAYOUT ?=
+CLOCK_LIMITS ?=
+
+clock_steps = \
+	mkdir -p $(CLK_DIR); \
+	if [ -n "$(CLOCK_LAYOUT)" ]; then layout=$(CLOCK_LAYOUT); \
+	else $(call signoff_stage,7_route 6_cts); layout=$(FLOW_OUT)/$$stage.odb; fi; \
+	$(call signoff_copy,$$layout,$(CLK_DIR)/hearnet.odb); \
+	CLOCK_DB=$(CLK_DIR)/hearnet.odb CLOCK_ARRIVALS=$(CLK_DIR)/arrivals.tsv \
+		timeout 1800 $(LAYOUT_RUN) tests/clock_report.tcl > $(CLK_DIR)/arrivals.log 2>&1 \
+		|| { tail -20 $(CLK_DIR)/arrivals.log; exit 1; }; \
+	echo "Clock trees of $$layout"; \
+	echo; \
+	timeout 300 python3 tests/clock_report.py $(CLK_DIR)/arrivals.tsv $(CLOCK_LIMITS)
+
+clock-report:
+	$(call signoff_check,$@,$(CLK_DIR)/clock_report.txt,clock_steps,show)
+
+# Hold-fix cells
+# The list written with the clock tree against the newest DEF that holds its cells.
+# HOLD_DEF and HOLD_LIST name other files.
+HOLD_DEF ?=
+HOLD_LIST ?=
+
+hold_steps = \
+	mkdir -p $(CLK_DIR)/hold; \
+	if [ -n "$(HOLD_DEF)" ]; then def=$(HOLD_DEF); \
+	else $(call signoff_stage,7_route 6_cts); def=$(FLOW_OUT)/$$stage.def; fi; \
+	list=$(or $(HOLD_LIST),$(FLOW_OUT)/hold_cells.tsv); \
+	$(call signoff_copy,$$def,$(CLK_DIR)/hold/hearnet.def); \
+	$(call signoff_copy,$$list,$(CLK_DIR)/hold/hold_cells.tsv); \
+	echo "Hold-fix cells of $$list in $$def"; \
+	echo; \
+	timeout 300 python3 tests/hold_table.py --list $(CLK_DIR)/hold/hold_cells.tsv \
+		--def $(CLK_DIR)/hold/hearnet.def --lef $(CELL_LEF) $(MACRO_LEFS)
+
+hold-table:
+	$(call signoff_check,$@,$(CLK_DIR)/hold/hold_table.txt,hold_steps,show)
+
+# Each case in tests/cases/hold_bad/ must be refused with the message in its expected.txt.
+hold_bad_steps = \
+	mkdir -p $(CLK_DIR)/hold_bad; \
+	cases=0; \
+	for case in tests/cases/hold_bad/*/; do \
+		case=$${case%/}; \
+		name=$$(basename $$case); \
+		status=0; \
+		timeout 300 python3 tests/hold_table.py --list $$case/hold_cells.tsv --def $$case/layout.def \
+			--lef $(CELL_LEF) $(MACRO_LEFS) > $(CLK_DIR)/hold_bad/$$name.txt 2>&1 || status=$$?; \
+		tail -n 1 $(CLK_DIR)/hold_bad/$$name.txt; \
+		if [ $$status -eq 0 ] || [ $$status -eq 124 ]; then echo "case $$name was not refused"; exit 1; fi; \
+		grep -qF -f $$case/expected.txt $(CLK_DIR)/hold_bad/$$name.txt \
+			|| { echo "case $$name was refused, but not with: $$(cat $$case/expected.txt)"; exit 1; }; \
+		cases=$$((cases + 1)); \
+	done; \
+	[ $$cases -gt 0 ] || { echo "no case in tests/cases/hold_bad"; exit 1; }; \
+	echo "$$cases bad cases refused as expected"
+
+hold-table-bad:
+	$(call signoff_check,$@,$(CLK_DIR)/hold_bad/check.log,hold_bad_steps,show)
