@@ -11,3 +11,13 @@ proc layout_tool_settings {} {
 # The tree builder spends skew on data paths unless -max_skew bounds it. With -latency_as_skew
 # it builds the SRAM advance, given as set_clock_latency on their clock pins, into the tree.
 set layout_cts_options {-max_skew 0.2 -latency_as_skew}
+
+# Extraction reaches timing only with -for_timing, or through a SPEF written and read again.
+set layout_extract_options {-for_timing}
+
+# Timing repair on the detailed routes, which reroutes and extracts after each round
+proc repair_routed {setup_margin hold_margin design_margin} {
+    repair_routed_timing -setup_margin $setup_margin -hold_margin $hold_margin \
+        -extract_args [list -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules] \
+        -design_args [list -slew_margin $design_margin -cap_margin $design_margin]
+}

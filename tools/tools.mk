@@ -11,6 +11,9 @@ LAYOUT_THREADS ?= 8
 LAYOUT_RUN = $(LAYOUT) -exit -no_splash -threads $(LAYOUT_THREADS)
 export LAYOUT_TOOL_TCL := tools/layout.tcl
 
+# GDS merge
+GDS_RUN = klayout -zz
+
 # Pictures need OpenROAD itself, because the router cannot draw
 PICTURE := openroad
 PICTURE_RUN = QT_QPA_PLATFORM=offscreen $(PICTURE) -exit -no_splash -threads 4
