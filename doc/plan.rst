@@ -407,56 +407,187 @@ The worst case, subband 63 alone marked at a block end, therefore offers its fir
 Floorplan
 ---------
 
-The die is a rectangle of about 1.3:1, sized from the trial synthesis at 62% utilisation (standard cells plus macros over the core) and fixed at RTL freeze, under the 7 mm2 cap.
-The SRAMs take 0.79 mm2 (twelve 64x64 macros of 784.48 x 64.36 um and two 256x64 macros of 784.48 x 118.78 um).
+The die is derived from the synthesized netlist by ``flow/floorplan.py`` and is 2070.72 x 1693.44 um (3.51 mm2, 1.22:1).
+The standard cells after the scan swap, with 18% added for the clock trees, repair and hold cells, and the SRAMs fill 62% of the core.
+A core of 1.3:1 would be shorter than the spine with its end rows, so the spine sets the core height and the width follows from the area.
+Run 33 ended at 62.6% (1,368,241 um2 of cells and 792,231 um2 of SRAMs).
 
-The 14 SRAMs stand in one column, the spine, a little west of the centre.
+.. list-table::
+   :header-rows: 1
+
+   * - Quantity
+     - Value (run 33)
+   * - Cells of the netlist
+     - 998,364 um2
+   * - Cells after the scan swap (9,785 scan flops)
+     - 1,141,055 um2
+   * - SRAMs (twelve 64x64 of 784.48 x 64.36 um, two 256x64 of 784.48 x 118.78 um)
+     - 792,231 um2
+   * - Core
+     - 2055.36 x 1678.32 um, two rows inside the die edge
+   * - Spine
+     - 784.48 x 1595.26 um, its west edge at x = 580.32 um
+
+The 14 SRAMs stand in one column, the spine, with 45% of the free width on its west side.
 They are paired face to face: an R0 macro above with its pins on its south edge, an MX macro below with its pins on its north edge, and a channel between them that holds both macros' interface registers.
-Pairs stand back to back with an 8 um gap.
-The macros block Metal1 to Metal4, and Metal5 runs east-west, so a channel's nets can leave only sideways on Metal3 and Metal5 within the channel's own height, about 4.8 tracks per um over the two layers.
-Each pair therefore sends one macro's traffic out of each end.
-A statistics macro faces a coefficient macro, so statistics buses leave west and coefficient buses leave east, about 140 nets at each end.
+Every channel edge falls on a row boundary, so the planned heights and gaps are rounded up to whole rows of 3.78 um.
+The gaps between pairs come out at 11.14 um (9.64 um above the residual pair) and carry hard placement blockages.
+
+The macros block Metal1 to Metal4, and Metal5 runs east-west, so a channel's nets can leave only sideways on Metal3 and Metal5 within the channel's own height.
+A statistics macro faces a coefficient macro, so statistics buses leave west and coefficient buses leave east.
+The residual pair sends its two 64-bit read words west, because the subband's field is picked behind the read-data registers, so its channel is as tall as the others.
 
 .. list-table::
    :header-rows: 1
 
    * - Pair, north to south
-     - Channel
+     - Planned channel
+     - Channel in rows
      - West end
      - East end
    * - hist1 / hist2
      - 70 um
+     - 71.82 um (19 rows)
      - new sample, masks
      - 128 DOUT
    * - stat0 / coef0
      - 70 um
+     - 71.82 um
      - stat0
      - coef0
    * - stat1 / coef1
      - 70 um
+     - 71.82 um
      - stat1
      - coef1
    * - hist0 / coef4
      - 84 um
+     - 86.94 um (23 rows)
      - new sample, masks
      - hist0 DOUT, coef4
    * - stat2 / coef2
      - 70 um
+     - 71.82 um
      - stat2
      - coef2
    * - stat3 / coef3
      - 70 um
+     - 71.82 um
      - stat3
      - coef3
    * - resid0 / resid1
-     - 56 um
-     - one 16-bit field each way
+     - 70 um
+     - 71.82 um
+     - both read words, one field each way
      - none
 
-The spine is about 1010 um of macros, 490 um of channels and 48 um of gaps, about 1550 um tall.
+Below the spine lie 37.80 um of rows (ten rows) and above it 45.26 um.
+A cell placed there could only send its wires east or west along the band, as in a channel, so both bands are hard placement blockages over the spine's width and halo and carry only the wires that go round the spine's ends.
+Traffic between the two halves crosses the spine on Metal5 over the macros.
+
+Each channel is an exclusive placement region.
+Its group holds the registers and tie cells that connect straight to its macros' pins, the repair cells whose every pin stays in it, the delay cells in front of its SRAM inputs and the clock buffers whose sinks all stand in it.
+The read-data registers stand in the four rows nearest their macro's pins, at most 30 um along the channel from their pin, and stay fixed through global placement.
+A keep-out of 10 um beside each macro and one row at its pin edge, and a soft blockage 15 um deep at each channel mouth, keep other cells away.
+
 West of the spine lie input capture next to the west pins, the statistics and the decision.
 East of it lie the multiplier bank, the NLMS update and the swap engine, with the coefficient port on the east edge.
-The ring node, the clock muxes, the reset synchronisers and the scan ports sit at the southwest corner beside the clock entry.
+The ring node, the clock muxes and the reset synchronisers stand in a region of 192.78 um square at the southwest corner beside the clock entry, and the scan ports follow the clocks along the south edge.
+The subband pins are centred on the history channels and the coefficient pins on the coefficient channels.
+
+Signals route on Metal2 to Metal5.
+The global router keeps part of each layer for detailed routing, and the channel ends set how much can go: with the reserves below, the global route before the clock tree ends with under 20 tracks of overflow (run 33), and detailed routing clears it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Metal2
+     - Metal3
+     - Metal4
+     - Metal5
+   * - Reserve for detailed routing
+     - 50%
+     - 15%
+     - 15%
+     - none
+
+The layout reads the same views as sign-off, those of the flow platform: its technology LEF, the cell LEF and the two SRAM LEFs, the cell and SRAM Liberty at the slow corner (1.08 V, 125 C), and from the clock tree on also at the fast corner (1.32 V, -40 C for the cells, -55 C for the SRAMs).
+Estimates use the platform's wire values, and extraction its rules file.
+The GDS merges the routed DEF with the kit's cell layouts and the two SRAM layouts of the platform.
+
+Clock tree
+----------
+
+clk_line enters at the southwest corner of the south edge and reaches its registers through u_clk_line_mux.u_cell and a buffer tree (sg13g2_buf_4, _8 and _16).
+The kit's fanout limit of eight binds clock nets too, so a leaf drives eight sinks at most.
+The tree builder is held to a skew of 0.2 ns, because it spends skew on data paths otherwise, and clock nets keep the default width and spacing, since the channel ends have no tracks to spare.
+The SRAM clock pins are given a latency of -0.35 ns before the tree is built, which the builder turns into an advance and then removes.
+Clock gates sit early in their branch, which costs their enables the time of the branch, so enable logic that was placed far from its gate is copied beside it before repair.
+
+clk_ring is built as its own tree and then gets delay cells at its root until its mean insertion delay is within 0.3 ns of clk_line's, for shift mode, in which clk_scan drives both trees.
+After the tree, the constraints are read again, so that the port delays count from the trees' mean arrival, and setup is repaired.
+
+The project's clock report on the routed design of run 33 gives these figures, without derates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (run 33, func mode)
+     - Slow corner
+     - Fast corner
+   * - clk_line insertion at the registers, least, mean and most
+     - 2.54, 2.64, 2.84 ns
+     - 1.10, 1.15, 1.26 ns
+   * - clk_line skew over the registers
+     - 0.30 ns
+     - 0.16 ns
+   * - clk_line skew with the SRAMs
+     - 0.58 ns
+     - 0.28 ns
+   * - SRAM clock pins ahead of their interface registers, least, mean and most
+     - 0.36, 0.41, 0.45 ns
+     - 0.16, 0.18, 0.19 ns
+   * - clk_ring mean insertion, and skew
+     - 2.63 ns, 0.01 ns
+     - 1.13 ns, 0.01 ns
+   * - Port registers, worst distance from their clock's mean arrival
+     - 0.12 ns
+     - 0.04 ns
+
+The skew with the SRAMs is within 0.02 ns of its limit, and most of it is the advance.
+Sign-off reads a clock latency of 2.80 ns and 55 ps of clock slew at the typical corner (run 33).
+
+Hold is repaired in func and shift at both corners.
+Each net into SRAM data, mask and address pins that misses 0.15 ns of hold after the tree gets one sg13g2_dlygate4sd3_1 in front of its macro pins in each channel, and repair pads what is left, with 0.08 ns in hand after the tree and 0.1 ns on the routed wires.
+Every hold cell is named hold_CAUSE_N after its cause, and ``build/flow/hold_cells.tsv`` lists it with its master, area and the scenes that needed it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cause (run 33)
+     - Cells
+     - Area
+     - Share of the cell area
+   * - macro, into the SRAM inputs
+     - 1,104
+     - 16,074 um2
+     - 1.17%
+   * - scan, into scan inputs and scan_out
+     - 353
+     - 4,024 um2
+     - 0.29%
+   * - cross, between the ring and line trees
+     - 4
+     - 58 um2
+     - under 0.01%
+   * - other
+     - 283
+     - 3,604 um2
+     - 0.26%
+
+Together the hold cells take 23,760 um2, 1.74% of the cell area of run 33, against a budget of 2%.
+The macro cause holds the 700 delay cells put in front of the SRAM inputs after the tree and the cells that repair added behind them.
 
 Power grid
 ----------

@@ -22,6 +22,17 @@ proc stage_output {name} {
     write_def $::env(FLOW_OUT)/$name.def
 }
 
+# Supply nets
+# The SRAMs' array supply joins VDD.
+proc supply_connections {} {
+    add_global_connection -net VDD -pin_pattern {^VDD$} -power
+    add_global_connection -net VDD -pin_pattern {^VDD!$}
+    add_global_connection -net VDD -pin_pattern {^VDDARRAY!$}
+    add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+    add_global_connection -net VSS -pin_pattern {^VSS!$}
+    global_connect
+}
+
 proc route_adjustments {} {
     foreach {layer adjustment} $::env(GRT_ADJUSTMENTS) {
         set_global_routing_layer_adjustment $layer $adjustment

@@ -8,10 +8,13 @@ set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
 set_dont_use {sg13g2_sdf* sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_dlh* sg13g2_dll*}
 source flow/tree.tcl
 source flow/hold.tcl
+source $::env(FLOW_OUT)/floorplan_geometry.tcl
+source flow/regions.tcl
+find_channel_groups
 
 # Hold cells from placement
-# Setup repair on ideal clocks also pads hold at the SRAM inputs. Those cells are taken out here,
-# and hold is repaired on the built trees below.
+# Setup repair also pads hold where it can, on ideal clocks too. The cells of placement are taken
+# out here, and those added from here on are named by cause below.
 set early {}
 foreach inst [[ord::get_db_block] getInsts] {
     if {[regexp {^hold[0-9]+$} [$inst getName]]} {
@@ -22,6 +25,8 @@ puts "hold: [llength $early] cells from placement taken out"
 if {[llength $early]} {
     remove_buffers {*}$early
 }
+file delete -force $::env(FLOW_OUT)/hold_cells.tsv
+set before [instance_names]
 
 # SRAM advance
 # The SRAMs' clock pins are built ahead of their interface registers. Their inputs have
@@ -36,10 +41,13 @@ set_clock_latency -[expr {$::env(CTS_MACRO_ADVANCE)}] $macro_clocks
 
 # Trees
 # The kit's fanout limit of 8 binds clock nets too, so the leaves hold eight sinks at most.
+# Clock nets keep the default width and spacing, because the channel ends have no tracks to spare.
 clock_tree_synthesis -buf_list {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} -root_buf sg13g2_buf_16 \
     -sink_clustering_enable -sink_clustering_size 8 -sink_clustering_max_diameter 60 \
-    -distance_between_buffers $::env(CTS_BUFFER_DISTANCE) {*}$layout_cts_options
+    -distance_between_buffers $::env(CTS_BUFFER_DISTANCE) -apply_ndr none {*}$layout_cts_options
 unset_clock_latency $macro_clocks
+keep_clock_leaves clkbuf_
+detailed_placement
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 report_tree clk_line
@@ -67,24 +75,50 @@ for {set step 0} {$step < 16} {incr step} {
 report_tree clk_ring
 
 # Port budgets follow the tree
-read_modes
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FUNC)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# Clock gate enables
+# Enable logic that was placed far from its gate is copied beside it, because repair does not
+# move logic across the die.
+copy_failing_enables 3 300
+detailed_placement
 estimate_parasitics -placement
 
 # Setup repair
+# Only func at the slow corner binds setup, since every shift path has most of 40 ns, so repair
+# runs before the other scenes are read.
+set early_misses [hold_misses $::env(CTS_HOLD_MARGIN) func_slow]
 repair_timing -setup -setup_margin $::env(CTS_SETUP_MARGIN)
+keep_channel_cells
 detailed_placement
+
+# Both modes at both corners
+read_modes
 estimate_parasitics -placement
 
 # Hold
 # SRAM data, mask and address nets get one delay cell each in front of the macros, with
 # CTS_MACRO_HOLD_MARGIN in hand, before repair pads what is left.
-set before [instance_names]
 lassign [pad_macro_inputs $::env(CTS_MACRO_HOLD_MARGIN) sg13g2_dlygate4sd3_1] misses pads
+keep_channel_cells
 detailed_placement
 estimate_parasitics -placement
-set misses [dict merge [hold_misses $::env(CTS_HOLD_MARGIN)] $misses]
+set misses [merge_misses $early_misses $misses [hold_misses $::env(CTS_HOLD_MARGIN)]]
 repair_timing -hold -hold_margin $::env(CTS_HOLD_MARGIN)
 record_hold_cells $before $pads $misses
+move_hold_cells
+keep_channel_cells
+detailed_placement
+
+# Slew and load
+# Hold cells are weak drivers, so slew and load are repaired once more behind them. The margins
+# cover sign-off's slow corner, which extracts about 11% more capacitance than the estimates.
+estimate_parasitics -placement
+repair_design -slew_margin $::env(CTS_DESIGN_MARGIN) -cap_margin $::env(CTS_DESIGN_MARGIN)
+keep_channel_cells
 detailed_placement
 check_placement
 

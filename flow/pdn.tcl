@@ -4,13 +4,7 @@ source flow/common.tcl
 stage_input 2_scan
 
 # Supply nets
-# The SRAMs' array supply joins VDD.
-add_global_connection -net VDD -pin_pattern {^VDD$} -power
-add_global_connection -net VDD -pin_pattern {^VDD!$}
-add_global_connection -net VDD -pin_pattern {^VDDARRAY!$}
-add_global_connection -net VSS -pin_pattern {^VSS$} -ground
-add_global_connection -net VSS -pin_pattern {^VSS!$}
-global_connect
+supply_connections
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # Standard cell grid

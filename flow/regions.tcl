@@ -11,6 +11,21 @@ proc channel_of_macro {inst} {
     return [dict get $::channel_by_role $kind$index]
 }
 
+# Channel groups of a placed design, for stages that add cells after placement
+proc find_channel_groups {} {
+    set block [ord::get_db_block]
+    set ::channel_by_role {}
+    foreach channel $::floorplan_channels {
+        lassign $channel name x0 y0 x1 y1 upper lower
+        set group [$block findGroup $name]
+        if {$group eq "NULL"} {
+            error "channels: no group $name"
+        }
+        dict set ::channel_by_role $upper $group
+        dict set ::channel_by_role $lower $group
+    }
+}
+
 proc create_channel_fences {} {
     set block [ord::get_db_block]
     set scale [$block getDbUnitsPerMicron]
@@ -229,4 +244,42 @@ proc create_unit_regions {} {
             error "regions: no cell matches the patterns of $name"
         }
     }
+}
+
+# Clock buffers whose sinks all stand in one channel join it beside them. The tree builder puts
+# them outside, and their wire into the channel then slows the clock edge at the far sinks.
+proc keep_clock_leaves {prefix} {
+    set joined 0
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![string match ${prefix}* [$inst getName]] || [$inst getGroup] ne "NULL"} {
+            continue
+        }
+        set output [[$inst findITerm X] getNet]
+        set home ""
+        set x 0
+        set y 0
+        set count 0
+        foreach load [$output getITerms] {
+            set cell [$load getInst]
+            if {$cell eq $inst} {
+                continue
+            }
+            set group [$cell getGroup]
+            if {$group eq "NULL" || $group ni [dict values $::channel_by_role] || ($home ne "" && $group ne $home)} {
+                set home ""
+                break
+            }
+            set home $group
+            set box [$cell getBBox]
+            incr x [$box xMin]
+            incr y [$box yMin]
+            incr count
+        }
+        if {$home ne "" && $count} {
+            $home addInst $inst
+            $inst setLocation [expr {$x / $count}] [expr {$y / $count}]
+            incr joined
+        }
+    }
+    puts "regions: $joined clock buffers joined their channel"
 }

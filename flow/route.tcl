@@ -1,6 +1,5 @@
-# Fill, global and detailed route, parasitics and timing
+# Global and detailed route, antennas, fill, and timing on extracted wires
 
-set flow_corners {slow fast}
 source flow/common.tcl
 stage_input 6_cts
 set ::clock_tree_built 1
@@ -8,26 +7,70 @@ read_sdc $::env(SDC_FUNC)
 set_propagated_clock [all_clocks]
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
+set_dont_use {sg13g2_sdf* sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_dlh* sg13g2_dll*}
+source $::env(FLOW_OUT)/floorplan_geometry.tcl
+source flow/regions.tcl
+find_channel_groups
+source flow/tree.tcl
+source flow/hold.tcl
+
+# Global route
 route_adjustments
+global_route -congestion_report_file $::env(FLOW_OUT)/7_route_congestion.rpt -verbose
+read_modes
+estimate_parasitics -global_routing
+set misses [hold_misses $::env(ROUTE_HOLD_MARGIN)]
+set before [instance_names]
 
-# Fill
-# Fill cells only, because the kit's decap cells break Metal1 spacing next to some cells.
-filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
-global_connect
+# Repair on global routes
+# Routed wires read slower than the placement's estimates on the long buses out of the
+# channels, so load, slew and setup are repaired once more on the global routes. Setup repair
+# also pads hold, and those cells go beside their loads before the routes are updated.
+global_route -start_incremental
+repair_design -slew_margin $::env(CTS_DESIGN_MARGIN) -cap_margin $::env(CTS_DESIGN_MARGIN)
+repair_timing -setup -setup_margin $::env(ROUTE_SETUP_MARGIN)
+record_hold_cells $before {} $misses
+move_hold_cells
+keep_channel_cells
+detailed_placement
+global_route -end_incremental -congestion_report_file $::env(FLOW_OUT)/7_route_congestion.rpt
+estimate_parasitics -global_routing
+report_worst_slack -max
+report_worst_slack -min
+
+# Antennas
+# Ratios are kept 30% under the rule, because the detailed wires differ from the global routes.
+repair_antennas sg13g2_antennanp -ratio_margin 30
 check_placement
 
-# Routes
-global_route -congestion_report_file $::env(FLOW_OUT)/7_route_congestion.rpt
-repair_antennas
-check_placement
+# Detailed route
 detailed_route -output_drc $::env(FLOW_OUT)/7_route_drc.rpt -bottom_routing_layer Metal2 \
     -top_routing_layer Metal5 -verbose 1
 
-# Timing on extracted wires
+# Repair on extracted wires
+# Sign-off extracts the slow corner with the upper and the fast corner with the lower RC, about
+# 11% from the nominal extraction here. In run 25 that cost 0.30 ns of setup and 0.07 ns of hold,
+# so both checks keep a margin.
+set misses [hold_misses $::env(ROUTE_HOLD_MARGIN)]
+set before [instance_names]
+# Cells added here stay where the repair puts them, which can be far from their load, so the
+# weakest buffers and the delay cells are barred from this repair.
+set_dont_use {sg13g2_sdf* sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_dlh* sg13g2_dll*
+    sg13g2_buf_1 sg13g2_buf_2 sg13g2_dlygate*}
+repair_routed $::env(ROUTE_SETUP_MARGIN) $::env(ROUTE_HOLD_MARGIN) $::env(CTS_DESIGN_MARGIN)
+record_hold_cells $before {} $misses
+
+# Fill
+# Fill cells only, because the kit's decap cells break Metal1 spacing (M1.b) next to some cells.
+filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+supply_connections
+check_placement
+
+# The DEF is written before extraction, which drops the router's patches.
 stage_output 7_route
-extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-report_worst_slack -max
-report_worst_slack -min
-report_tns
-report_checks -path_delay max -group_path_count 5 -format end
-report_checks -path_delay min -group_path_count 5 -format end
+
+# Checks and timing on extracted wires
+check_antennas
+extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules {*}$layout_extract_options
+report_design_area
+report_scenes

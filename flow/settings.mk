@@ -25,16 +25,24 @@ PLACE_PIN_SLACK := 30
 GRT_ADJUSTMENTS := Metal2 0.5 Metal3 0.15 Metal4 0.15 Metal5 0.0
 
 # Clock tree
-# The SRAM clock pins run CTS_MACRO_ADVANCE ahead of their interface registers, and hold into
-# the SRAMs keeps CTS_MACRO_HOLD_MARGIN in hand. The ring tree is matched to the line tree
-# within CTS_RING_MATCH for shift mode.
+# The SRAM clock pins run CTS_MACRO_ADVANCE ahead of their interface registers. Hold into the
+# SRAMs keeps CTS_MACRO_HOLD_MARGIN after the tree, of which routing took about 0.08 ns in run 21.
+# The ring tree is matched to the line tree within CTS_RING_MATCH for shift mode. Slew and load
+# repair keeps CTS_DESIGN_MARGIN percent in hand for sign-off's slow-corner extraction.
 CTS_BUFFER_DISTANCE := 100
 CTS_MACRO_ADVANCE := 0.35
 CTS_RING_MATCH := 0.3
-CTS_SETUP_MARGIN := 0.0
-CTS_HOLD_MARGIN := 0.05
-CTS_MACRO_HOLD_MARGIN := 0.1
+CTS_SETUP_MARGIN := 0.3
+CTS_HOLD_MARGIN := 0.08
+CTS_MACRO_HOLD_MARGIN := 0.15
+CTS_DESIGN_MARGIN := 25
+
+# Route
+# Setup is repaired on the global routes and both checks again on the detailed routes.
+ROUTE_SETUP_MARGIN := 0.35
+ROUTE_HOLD_MARGIN := 0.1
 
 PLACE_SETTINGS := SCAN_CHAINS SCAN_BAND_ROWS PLACE_DENSITY TREE_FANOUT PLACE_SETUP_MARGIN PLACE_PIN_ROWS PLACE_PIN_SLACK
-CTS_SETTINGS := CTS_BUFFER_DISTANCE CTS_MACRO_ADVANCE CTS_RING_MATCH CTS_SETUP_MARGIN CTS_HOLD_MARGIN CTS_MACRO_HOLD_MARGIN
-export PDN_MACRO_HALO GRT_ADJUSTMENTS $(PLACE_SETTINGS) $(CTS_SETTINGS)
+CTS_SETTINGS := CTS_BUFFER_DISTANCE CTS_MACRO_ADVANCE CTS_RING_MATCH CTS_SETUP_MARGIN CTS_HOLD_MARGIN CTS_MACRO_HOLD_MARGIN CTS_DESIGN_MARGIN
+ROUTE_SETTINGS := GRT_ADJUSTMENTS ROUTE_SETUP_MARGIN ROUTE_HOLD_MARGIN CTS_DESIGN_MARGIN
+export PDN_MACRO_HALO $(PLACE_SETTINGS) $(CTS_SETTINGS) $(ROUTE_SETTINGS)

@@ -85,3 +85,62 @@ proc report_tree {clock} {
             [llength $macros] [mean $macros] [expr {[mean $interface] - [mean $macros]}] [llength $interface]]
     }
 }
+
+# Enable logic of a clock gate, copied beside the gate. A gate sits early in its tree, so its
+# enable has about as much less time as the gate's subtree takes, and logic that the placer
+# put far away then misses the gating check.
+proc copy_enable_logic {iterm depth reach place} {
+    set block [ord::get_db_block]
+    set net [$iterm getNet]
+    set driver [$net getFirstOutput]
+    if {$depth < 1 || $driver eq "NULL" || [llength [$net getBTerms]]} {
+        return $net
+    }
+    set cell [$driver getInst]
+    if {[[$cell getMaster] isBlock] || [$cell findITerm CLK] ne "NULL" || [$cell isDoNotTouch]} {
+        return $net
+    }
+    lassign $place x y
+    set source [$cell getBBox]
+    if {abs($x - [$source xMin]) + abs($y - [$source yMin]) < $reach} {
+        return $net
+    }
+    set name [$cell getName]_near_[[$iterm getInst] getId]
+    set copy [odb::dbInst_create $block [$cell getMaster] $name]
+    foreach pin [$cell getITerms] {
+        if {[$pin getSigType] in {POWER GROUND} || [$pin getNet] eq "NULL" || [$pin isOutputSignal]} {
+            continue
+        }
+        [$copy findITerm [[$pin getMTerm] getName]] connect [copy_enable_logic $pin [expr {$depth - 1}] $reach $place]
+    }
+    set output [odb::dbNet_create $block $name]
+    [$copy findITerm [[$driver getMTerm] getName]] connect $output
+    $copy setLocation $x $y
+    $copy setPlacementStatus PLACED
+    return $output
+}
+
+proc copy_failing_enables {depth reach} {
+    set scale [[ord::get_db_block] getDbUnitsPerMicron]
+    set copied 0
+    foreach inst [[ord::get_db_block] getInsts] {
+        set gate [$inst findITerm GATE]
+        if {$gate eq "NULL" || [$inst findITerm GCLK] eq "NULL"} {
+            continue
+        }
+        set slack [get_property [sta::db_to_sta_pin $gate] slack_max]
+        if {$slack eq "" || $slack >= 0.0} {
+            continue
+        }
+        set box [$inst getBBox]
+        set old [$gate getNet]
+        set new [copy_enable_logic $gate $depth [expr {round($reach * $scale)}] [list [$box xMin] [$box yMin]]]
+        if {$new ne $old} {
+            $gate disconnect
+            $gate connect $new
+            puts [format "clock gate %s: enable logic copied beside it, slack was %.3f ns" [$inst getName] $slack]
+            incr copied
+        }
+    }
+    return $copied
+}

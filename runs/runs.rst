@@ -1,32 +1,36 @@
 Layout runs
 ===========
 
-Each row is one run of the flow at full size, from the synthesized netlist to the global route.
-Timing is the functional mode at the slow corner with ideal clocks, scan flops, 5% derates and
-0.2 ns setup uncertainty, after placement and again on global-route parasitics. Overflow is the
-global router's total over all layers. Hold is not repaired before the clock tree, and no run has
-reached detailed routing yet, so those columns are empty.
+Each row is one run of the flow at full size, from the synthesized netlist to global route or
+further. Timing is the functional mode at the slow corner with scan flops, 5% derates and 0.2 ns
+setup uncertainty: with ideal clocks after placement and on global-route parasitics, and with the
+built trees on the nominal extraction of the routed design. Hold is the worst routed hold slack
+over func and shift at the slow and fast corners. Overflow is the global router's total over all
+layers before the clock tree, and DRC the detailed router's violations at the end. Area is the
+layout's design area, cells and SRAMs together.
 
 Runs 1 to 8 read the kit's own cell Liberty (release 0.1.4) and an earlier RTL. From run 9 on,
 the flow reads the views of the flow platform, which sign-off reads too (cell Liberty 0.1.3), and
-the RTL of that day.
+the RTL of that day. Runs 16 to 19 route the placement of run 15 again, and runs 21 to 24 build on
+the placement of run 19. From run 25 on, the RTL gives the coefficient port registers a plain
+enable in place of a clock gate.
 
 .. list-table::
    :header-rows: 1
 
    * - Run
      - Stage
-     - WNS place / grt (ns)
-     - TNS place / grt (ns)
-     - Hold
+     - WNS place / grt / routed (ns)
+     - TNS place / grt / routed (ns)
+     - Hold routed (ns)
      - Overflow
      - DRC
-     - Cell area (um2)
+     - Area (um2)
      - Record
    * - 1 first full size
      - grt
-     - -0.01 / not kept
-     - -0.01 / not kept
+     - -0.01 / not kept / -
+     - -0.01 / not kept / -
      -
      - 132,811
      -
@@ -34,8 +38,8 @@ the RTL of that day.
      - scan_stitch_order.rst
    * - 2 chains by band
      - grt
-     - +0.08 / -0.15
-     - 0.00 / -0.47
+     - +0.08 / -0.15 / -
+     - 0.00 / -0.47 / -
      -
      - 20,069
      -
@@ -43,8 +47,8 @@ the RTL of that day.
      - scan_stitch_order.rst
    * - 3 channels at 40% density
      - grt
-     - -0.75 / -1.39
-     - -116.54 / -55.67
+     - -0.75 / -1.39 / -
+     - -116.54 / -55.67 / -
      -
      - 43,706
      -
@@ -52,8 +56,8 @@ the RTL of that day.
      - channel_fences.rst
    * - 4 channel fences
      - grt
-     - -0.39 / -0.36
-     - -3.76 / -0.67
+     - -0.39 / -0.36 / -
+     - -3.76 / -0.67 / -
      -
      - 6,358
      -
@@ -61,8 +65,8 @@ the RTL of that day.
      - channel_fences.rst
    * - 5 Metal2 0.5, Metal3 0.25
      - grt
-     - not kept / -0.32
-     - not kept / -0.47
+     - not kept / -0.32 / -
+     - not kept / -0.47 / -
      -
      - 1,257
      -
@@ -70,8 +74,8 @@ the RTL of that day.
      - channel_fences.rst
    * - 6 interface flops at their pins
      - grt
-     - +0.12 / +0.26
-     - 0.00 / 0.00
+     - +0.12 / +0.26 / -
+     - 0.00 / 0.00 / -
      -
      - 1,662
      -
@@ -79,8 +83,8 @@ the RTL of that day.
      - channel_fences.rst
    * - 7 swap engine fenced east
      - grt
-     - +0.17 / -0.21
-     - 0.00 / -0.21
+     - +0.17 / -0.21 / -
+     - 0.00 / -0.21 / -
      -
      - 6,316
      -
@@ -88,8 +92,8 @@ the RTL of that day.
      - channel_fences.rst
    * - 8 clock corner region only
      - grt
-     - +0.18 / +0.23
-     - 0.00 / 0.00
+     - +0.18 / +0.23 / -
+     - 0.00 / 0.00 / -
      -
      - 1,740
      -
@@ -97,8 +101,8 @@ the RTL of that day.
      - channel_fences.rst
    * - 9 sign-off's views
      - grt
-     - -3.91 / -2.97
-     - -408.61 / -151.44
+     - -3.91 / -2.97 / -
+     - -408.61 / -151.44 / -
      -
      - 1,472
      -
@@ -106,8 +110,8 @@ the RTL of that day.
      - signoff_views.rst
    * - 10 two repair rounds, data pins only
      - grt
-     - -1.60 / -1.51
-     - -163.23 / -59.66
+     - -1.60 / -1.51 / -
+     - -163.23 / -59.66 / -
      -
      - 1,934
      -
@@ -115,13 +119,216 @@ the RTL of that day.
      - signoff_views.rst
    * - 11 same flow, later RTL
      - grt
-     - -2.58 / -2.36
-     - -45.81 / -37.70
+     - -2.58 / -2.36 / -
+     - -45.81 / -37.70 / -
      -
      - 1,413
      -
      - 2,022,947
      - signoff_views.rst
+   * - 12 later RTL, flow of run 11
+     - grt
+     - -5.52 / -4.96 / -
+     - -178.64 / -160.79 / -
+     -
+     - 2,465
+     -
+     - 2,013,895
+     - reset_trees_and_spine_ends.rst
+   * - 13 reset and scan_en trees, no cells at the spine ends
+     - grt
+     - -0.74 / -0.40 / -
+     - -28.20 / -1.45 / -
+     -
+     - 376
+     -
+     - 2,013,808
+     - reset_trees_and_spine_ends.rst
+   * - 14 repair closes the ends within reach
+     - grt
+     - +0.20 / +0.20 / -
+     - 0.00 / 0.00 / -
+     -
+     - 463
+     -
+     - 2,038,297
+     - reset_trees_and_spine_ends.rst
+   * - 15 residual channel 70 um
+     - grt
+     - +0.17 / +0.26 / -
+     - 0.00 / 0.00 / -
+     -
+     - 196
+     -
+     - 2,025,126
+     - reset_trees_and_spine_ends.rst
+   * - 16 lower reserves inside the channels
+     - grt
+     - as 15 / +0.38 / -
+     - as 15 / 0.00 / -
+     -
+     - 3,862
+     -
+     - as 15
+     - route_reserves.rst
+   * - 17 Metal3 0.2, Metal5 0.1
+     - grt
+     - as 15 / +0.38 / -
+     - as 15 / 0.00 / -
+     -
+     - 103
+     -
+     - as 15
+     - route_reserves.rst
+   * - 18 Metal3 0.15, Metal5 0.05
+     - grt
+     - as 15 / +0.28 / -
+     - as 15 / 0.00 / -
+     -
+     - 30
+     -
+     - as 15
+     - route_reserves.rst
+   * - 19 Metal5 0
+     - grt
+     - as 15 / +0.28 / -
+     - as 15 / 0.00 / -
+     -
+     - 9
+     -
+     - as 15
+     - route_reserves.rst
+   * - 20 channel mouths 30 um deep
+     - grt
+     - +0.05 / +0.39 / -
+     - 0.00 / 0.00 / -
+     -
+     - 49
+     -
+     - 2,035,194
+     - route_reserves.rst
+   * - 21 first clock trees and detailed route
+     - gds
+     - +0.17 / +0.28 / -0.67
+     - 0.00 / 0.00 / -0.67
+     - +0.01
+     - 9
+     - 0
+     - 2,117,439
+     - clock_tree_and_route.rst
+   * - 22 gate enables copied, SRAM hold margin 0.15
+     - route
+     - +0.17 / +0.28 / -0.51
+     - 0.00 / 0.00 / -1.59
+     - +0.01
+     - 9
+     - 0
+     - 2,127,549
+     - clock_tree_and_route.rst
+   * - 23 repair margins 0.3 setup, 0.08 hold after the tree
+     - route
+     - +0.17 / +0.28 / -0.59
+     - 0.00 / 0.00 / -2.20
+     - +0.03
+     - 9
+     - 0
+     - 2,132,571
+     - clock_tree_and_route.rst
+   * - 24 setup repair on global routes
+     - route
+     - +0.17 / +0.28 / -0.12
+     - 0.00 / 0.00 / -0.46
+     - +0.01
+     - 9
+     - 0
+     - 2,131,516
+     - clock_tree_and_route.rst
+   * - 25 repair on detailed routes, RTL without the port clock gate
+     - gds
+     - +0.33 / +0.32 / +0.12
+     - 0.00 / 0.00 / 0.00
+     - +0.04
+     - 19
+     - 0
+     - 2,126,246
+     - clock_tree_and_route.rst
+   * - 26 routed margins 0.35 setup, 0.1 hold, 15% on slew and load
+     - route
+     - +0.33 / +0.32 / +0.37
+     - 0.00 / 0.00 / 0.00
+     - +0.10
+     - 19
+     - 0
+     - 2,127,584
+     - clock_tree_and_route.rst
+   * - 27 clock buffers join their channel
+     - gds
+     - +0.33 / +0.32 / +0.45
+     - 0.00 / 0.00 / 0.00
+     - +0.10
+     - 19
+     - 0
+     - 2,146,813
+     - clock_tree_and_route.rst
+   * - 28 hold cells beside their loads, 25% on slew and load
+     - gds
+     - +0.33 / +0.32 / +0.41
+     - 0.00 / 0.00 / 0.00
+     - +0.10
+     - 19
+     - 0
+     - 2,139,925
+     - clock_tree_and_route.rst
+   * - 29 load and slew repair on global routes
+     - gds
+     - +0.33 / +0.32 / +0.42
+     - 0.00 / 0.00 / 0.00
+     - +0.10
+     - 19
+     - 0
+     - 2,151,432
+     - clock_tree_and_route.rst
+   * - 30 repair's hold cells join their channel
+     - gds
+     - as 29
+     - as 29
+     - as 29
+     - 19
+     - 0
+     - 2,151,432
+     - clock_tree_and_route.rst
+   * - 31 hold margins 0.15, 0.2 at the SRAMs
+     - route, stopped
+     - +0.33 / +0.32 / -
+     - 0.00 / 0.00 / -
+     -
+     - 19
+     -
+     - not kept
+     - clock_tree_and_route.rst
+   * - 32 routed repair without the weakest cells
+     - gds
+     - +0.33 / +0.32 / +0.42
+     - 0.00 / 0.00 / 0.00
+     - +0.10
+     - 19
+     - 0
+     - 2,153,292
+     - clock_tree_and_route.rst
+   * - 33 every hold cell named, and moved beside its loads on global routes too
+     - gds
+     - +0.33 / +0.32 / +0.53
+     - 0.00 / 0.00 / 0.00
+     - +0.10
+     - 19
+     - 0
+     - 2,160,472
+     - clock_tree_and_route.rst
 
-The pictures of the last run are in ``runs/img``: ``floorplan_grid.png`` shows the spine and the
-power grid, and ``placement.png`` the placed cells without the grid.
+The pictures of run 11 are ``runs/img/floorplan_grid.png`` (the spine and the power grid) and
+``runs/img/placement.png`` (the placed cells without the grid). Those of run 33 are
+``runs/img/placement_run33.png`` and ``runs/img/route_run33.png``.
+
+The scripts of run 33 were run once more (run 34) after a change that only adds labels to the hold
+list, and gave a byte-identical DEF. The sign-off checks of layout and timing in
+``build/so_layout`` were made on run 33.

@@ -11,7 +11,7 @@ from collections import defaultdict, deque
 # Targets
 PAIRS = [("hist1", "hist2", 70.0), ("stat0", "coef0", 70.0), ("stat1", "coef1", 70.0),
          ("hist0", "coef4", 84.0), ("stat2", "coef2", 70.0), ("stat3", "coef3", 70.0),
-         ("resid0", "resid1", 56.0)]
+         ("resid0", "resid1", 70.0)]
 PAIR_GAP = 8.0
 ASPECT = (1.2, 1.4)
 MAX_DIE_MM2 = 7.0
@@ -162,7 +162,9 @@ def read_settings(path):
 
 
 def overlaps(a, b):
-    return a[0] < b[2] and b[0] < a[2] and a[1] < b[3] and b[1] < a[3]
+    # Boxes that only touch do not overlap; the margin absorbs rounding of sums of row heights
+    margin = 1e-3
+    return a[0] < b[2] - margin and b[0] < a[2] - margin and a[1] < b[3] - margin and b[1] < a[3] - margin
 
 
 def main():
