@@ -575,7 +575,9 @@ def check():
     with tempfile.TemporaryDirectory() as scratch:
         build(scratch, quiet=True)
         generated = sorted(os.listdir(scratch))
-        committed = sorted(name for name in os.listdir(CASES) if os.path.isdir(os.path.join(CASES, name)))
+        # Other checks keep their own cases beside ours; a folder with a stimulus file is ours.
+        committed = sorted(name for name in os.listdir(CASES)
+                           if os.path.isfile(os.path.join(CASES, name, "stim.hex")))
         if generated != committed:
             problems.append(f"case folders: generated {generated}, committed {committed}")
         for name in generated:
