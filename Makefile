@@ -10,7 +10,6 @@ include flow/settings.mk
 -include tb/bench.mk
 -include tests/checks.mk
 -include tests/signoff_checks.mk
-include ci.mk
 
 # Kit
 # The layout reads the same views of the kit as sign-off does: those of the flow's platform.
@@ -156,3 +155,5 @@ signoff-early: $(FLOW_OUT)/4_place.odb
 
 clean-flow:
 	rm -rf $(FLOW_OUT) $(SYNTH_DIR)
+
+include ci.mk
