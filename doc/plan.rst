@@ -7,6 +7,8 @@ When the shadow's residual beats the canceller's own residual by a set margin fo
 It also restarts adaptation with a large step when the echo path seems to change.
 
 The block is one flat level, ``hearnet``, in IHP SG13G2 at 153.6 MHz (clk_line, 6.51 ns), with 14 SRAMs.
+The RTL is frozen at commit 57eedb1, after the first whole sign-off run called for its last change (the coefficient port registers take coef_ready as an enable), and the outline is fixed at 2070.72 x 1693.44 um.
+Later RTL changes need a reason from a report, a review or a failing test, and the run record names it.
 It was planned at about 100,000 cells with TAPS at 8.
 The first synthesis at TAPS 8, the largest allowed, gave 64,486 cells (runs/first_synthesis.rst), so TAPS stays at 8 and the planned size is about 65,000 cells.
 This document is the specification of its function and implementation.

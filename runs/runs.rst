@@ -332,3 +332,28 @@ The pictures of run 11 are ``runs/img/floorplan_grid.png`` (the spine and the po
 The scripts of run 33 were run once more (run 34) after a change that only adds labels to the hold
 list, and gave a byte-identical DEF. The sign-off checks of layout and timing in
 ``build/so_layout`` were made on run 33.
+
+Sign-off runs
+-------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Sign-off run
+     - Layout
+     - Verdict
+     - Setup / hold (ns)
+     - Failed or open
+     - Record
+   * - 1
+     - first routed copy, before run 25
+     - FAIL, 25 passed
+     - -0.925 / -0.010
+     - rtl, crossings, slack, electrical, record
+     - signoff_run1.rst
+   * - 2
+     - run 33
+     - OPEN, 29 passed
+     - +0.369 / +0.037
+     - record (open)
+     - signoff_run2.rst
