@@ -363,3 +363,9 @@ Sign-off runs
      - +0.369 / +0.037
      - record: it passed against the figures this run wrote with --record, and failed only because the pending row for it no longer covered a miss
      - signoff_run2.rst
+   * - 4
+     - run 33
+     - PASS, 30 passed
+     - +0.369 / +0.037
+     - none
+     - signoff_run2.rst

@@ -68,3 +68,16 @@ A third run on the same database writes it with --record.
 
 The electrical figures pass with almost nothing in hand: the worst slew at the slow corner is 0.594 ns against 0.595 ns (u_capture.u_hist2.u_mem/A_BM[41]), and the worst load is 299.4 fF against 300 fF, so a small change of the netlist can bring a pin back over.
 The skew of clk_line with the SRAM clock pins is 0.58 ns against 0.6 ns in the project's clock report, most of it the planned advance.
+
+Runs 3 and 4
+------------
+
+Sign-off run 3, on the same database with --record, wrote runs/signoff.csv and passed every check, and failed only because the pending row for the record no longer covered a miss.
+With the row removed, sign-off run 4 on the same database gave the verdict below in 44 minutes, with the same figures as run 2.
+
+.. code-block:: text
+
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS hearnet: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+The GDS judged was the one streamed by layout run 33; a clone's rebuilt GDS differs from it in 2,622 bytes, which were not examined, while its netlist and routed DEF are the same byte for byte.
