@@ -3,8 +3,9 @@
 kind = "block"
 kit = "ihp-sg13g2"
 
-# Planned size is about 100,000 cells; this is the ceiling, twice that.
-cells = 200000
+# Planned size is about 65,000 cells at TAPS 8 (corrected at first synthesis); this is the
+# ceiling, twice that.
+cells = 130000
 
 [limits]
 ir_drop_pct = 3.0
@@ -82,3 +83,9 @@ max = 2.0
 [[goal]]
 figure = "bench_swap_latency_cycles"
 max = 18
+
+# Outline fixed at RTL freeze from 62% utilisation: 2070.72 x 1693.44 um
+[[goal]]
+figure = "die_area_um2"
+min = 3506600
+max = 3506700

@@ -76,11 +76,6 @@ from = ["u_ring_node.req_addr", "u_ring_node.req_wdata", "u_ring_node.req_write"
 to = ["u_regs.cmd_addr", "u_regs.cmd_low", "u_regs.cmd_thresh", "u_regs.cmd_write"]
 reason = "request held on the ring side until the line side takes it on the request toggle's synchroniser output"
 
-# Outline, fixed at RTL freeze from 62% utilisation at about 1.3:1
-[[goal]]
-figure = "die_area_um2"
-max = 7000000
-
 # Registers that synthesis joined or renamed
 [[retimed]]
 registers = ["u_ring_node.*"]
