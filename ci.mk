@@ -40,7 +40,7 @@ ci-early: $(FLOW_OUT)/4_place.odb
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --early $(FLOW_OUT)/4_place.def --out build/signoff_early
 
 # Project checks
-ci-checks: check-floorplan scan-check scan-check-bad xcheck xcheck-bad equiv equiv-bad clock-report hold-table hold-table-bad
+ci-checks: check-floorplan outline-check outline-check-bad floorplan-fit-bad scan-check scan-check-bad xcheck xcheck-bad equiv equiv-bad clock-report hold-table hold-table-bad
 
 # Everything from a clean checkout to GDS, then the whole sign-off and the project's checks
 signoff:

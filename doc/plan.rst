@@ -409,10 +409,18 @@ The worst case, subband 63 alone marked at a block end, therefore offers its fir
 Floorplan
 ---------
 
-The die is derived from the synthesized netlist by ``flow/floorplan.py`` and is 2070.72 x 1693.44 um (3.51 mm2, 1.22:1).
+The die is 2070.72 x 1693.44 um (3.51 mm2, 1.22:1), frozen at RTL freeze together with the core, the spine and the pins.
+It was sized from the netlist of layout run 33 as follows.
 The standard cells after the scan swap, with 18% added for the clock trees, repair and hold cells, and the SRAMs fill 62% of the core.
-A core of 1.3:1 would be shorter than the spine with its end rows, so the spine sets the core height and the width follows from the area.
+A core of 1.3:1 would be shorter than the spine with 40 um of rows above and below it for the routes round its ends, so the spine sets the core height (the spine's 1595.26 um plus the end rows, rounded up to whole rows, gives 1678.32 um) and the width follows from the area.
+The core keeps two rows (7.56 um, and 7.68 um across) clear of the die edge for the pins' wires.
+The spine stands with 45% of the free width on its west side, because the east half holds the multiplier bank, the NLMS update and the swap engine, and its ends leave 37.8 um and 45.26 um of rows.
+The subband input pins are centred on the history channels and the coefficient port on the coefficient channels.
 Run 33 ended at 62.6% (1,368,241 um2 of cells and 792,231 um2 of SRAMs).
+
+``flow/floorplan.py`` now holds these figures as constants: the die, the core, the spine's corner at (580.32, 45.36) um, and the pin groups' centres (west 1219.05 um, east 897.75 um) and starts on the south edge.
+It prints the utilisation that the netlist gives inside the frozen core and stops when that exceeds 70%, the placement density, or when the spine no longer fits.
+``make outline-check`` compares the routed DEF's die area and every pin shape with the frozen reference taken from run 33's routed DEF, and ``make outline-check-bad`` and ``make floorplan-fit-bad`` show that a moved pin and an oversized netlist are caught.
 
 .. list-table::
    :header-rows: 1

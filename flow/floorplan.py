@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Die, SRAM spine and pin geometry of hearnet, from the netlist and the macros' LEF."""
+"""Die, SRAM spine and pin geometry of hearnet, frozen at RTL freeze, checked against the netlist."""
 
 import argparse
 import fnmatch
@@ -12,22 +12,23 @@ import sys
 SITE_WIDTH = 0.48
 ROW_HEIGHT = 3.78
 
-# Die sizing
+# Frozen outline
+# The die was sized at RTL freeze from the netlist of layout run 33 (62% utilisation, derived in
+# the plan), and the chip floorplan holds the die, the spine and the pins where they are now.
+# The netlist only has to fit inside.
+FROZEN_DIE = (2070.72, 1693.44)
+FROZEN_CORE = (7.68, 7.56, 2063.04, 1685.88)
+FROZEN_SPINE = (580.32, 45.36)
+FROZEN_WEST_PIN_CENTRE = 1219.05
+FROZEN_EAST_PIN_CENTRE = 897.75
+
+# Fit
 # The netlist gains scan flops (computed from Liberty below), then the clock tree, repair
 # buffers and about 800 hold delay cells at the SRAM inputs. Those last three add 15 to 20%
-# on IHP, so we book 18% on top of the scan netlist.
-UTILISATION = 0.62
-ASPECT = 1.3
+# on IHP, so we book 18% on top of the scan netlist. Placement spreads cells to a density of
+# 0.70, so a netlist that needs more of the core no longer fits.
 GROWTH_AFTER_SCAN = 1.18
-MAX_DIE_AREA_UM2 = 7.0e6
-
-# Margins
-# The core keeps two rows clear of the die edge for the pins' wires. Traffic between the two
-# halves crosses the spine on Metal5 over the macros, and the clock entry and ring node sit
-# west of the spine, so 40 um of rows above and below the spine are enough for the routes
-# around its ends. The spine then sets the least die height.
-CORE_MARGIN = 2 * ROW_HEIGHT
-SPINE_END_SPACE = 40.0
+MAX_UTILISATION = 0.70
 
 # SRAM spine, north to south
 # Each pair faces its pins into one channel. Channel heights come from the nets that leave at
@@ -44,11 +45,6 @@ PAIRS = [
     ("resid0", "resid1", 70.0),
 ]
 PAIR_GAP = 8.0
-
-# The east half holds the multiplier bank, the NLMS update and the swap engine, which is more
-# logic than capture, statistics and decision in the west half, so the spine sits a little west
-# of the centre with 45% of the free width on its west side.
-SPINE_WEST_SHARE = 0.45
 
 # Keep-outs
 # Ten microns beside a macro leave its Metal4 supply pins and the channel ends clear, and one
@@ -83,10 +79,6 @@ PIN_LAYER_SOUTH = "Metal4"
 
 def snap_up(value, step):
     return math.ceil(round(value / step, 6)) * step
-
-
-def snap_down(value, step):
-    return math.floor(round(value / step, 6)) * step
 
 
 def read_liberty_areas(path):
@@ -204,23 +196,24 @@ def main():
     spine_height = y
 
     # Core and die
-    core_area = (placed_cell_area + macro_area) / UTILISATION
-    core_height = snap_up(math.sqrt(core_area / ASPECT), ROW_HEIGHT)
-    least_height = snap_up(spine_height + 2 * SPINE_END_SPACE, ROW_HEIGHT)
-    if core_height < least_height:
-        core_height = least_height
-    core_width = snap_up(core_area / core_height, SITE_WIDTH)
-    margin_x = snap_up(CORE_MARGIN, SITE_WIDTH)
-    die = [0.0, 0.0, core_width + 2 * margin_x, core_height + 2 * CORE_MARGIN]
-    core = [margin_x, CORE_MARGIN, margin_x + core_width, CORE_MARGIN + core_height]
+    die = [0.0, 0.0, *FROZEN_DIE]
+    core = list(FROZEN_CORE)
+    core_width = core[2] - core[0]
+    core_height = core[3] - core[1]
     die_area = die[2] * die[3]
-    if die_area > MAX_DIE_AREA_UM2:
-        sys.exit(f"floorplan.py: die of {die_area / 1e6:.2f} mm2 is over the cap")
+    utilisation = (placed_cell_area + macro_area) / (core_width * core_height)
+    print(f"utilisation {100 * utilisation:.1f}% of the frozen core ({core_width:.2f} x {core_height:.2f} um), "
+          f"at most {100 * MAX_UTILISATION:.0f}%")
+    if utilisation > MAX_UTILISATION:
+        sys.exit(f"floorplan.py: the netlist does not fit the frozen outline, {100 * utilisation:.1f}% "
+                 f"of the core is over {100 * MAX_UTILISATION:.0f}%")
 
     # Spine position
-    free_width = core_width - spine_width - 2 * HALO_X
-    spine_x = snap_down(core[0] + HALO_X + SPINE_WEST_SHARE * free_width, SITE_WIDTH)
-    spine_y = core[1] + snap_down((core_height - spine_height) / 2, ROW_HEIGHT)
+    spine_x, spine_y = FROZEN_SPINE
+    if spine_y < core[1] or spine_y + spine_height > core[3] \
+            or spine_x - HALO_X < core[0] or spine_x + spine_width + HALO_X > core[2]:
+        sys.exit(f"floorplan.py: the spine of {spine_width:.2f} x {spine_height:.2f} um no longer fits "
+                 "the frozen core")
 
     # Orientation from the pin edge: the upper macro of a pair must show its pins to the south
     def orientation(master, facing):
@@ -274,16 +267,13 @@ def main():
     units = [{"name": "clock_corner", "box": [core[0], core[1], round(core[0] + corner_side, 3),
                                               round(core[1] + corner_side, 3)], "patterns": CORNER_UNITS}]
 
-    # Pins follow the data: the subband input faces the history channels, the coefficient port
-    # faces the coefficient channels
-    def centre(prefix):
-        middles = [(c["bottom"] + c["top"]) / 2 for c in channels if prefix in c["name"]]
-        return sum(middles) / len(middles)
-
+    # Pins
+    # The subband input was centred on the history channels and the coefficient port on the
+    # coefficient channels; both centres are frozen with the outline.
     pin_groups = [
-        {"edge": "west", "layer": PIN_LAYER_SIDE, "centre": round(centre("hist"), 3),
+        {"edge": "west", "layer": PIN_LAYER_SIDE, "centre": FROZEN_WEST_PIN_CENTRE,
          "pitch": PIN_PITCH_HORIZONTAL, "ports": WEST_PINS},
-        {"edge": "east", "layer": PIN_LAYER_SIDE, "centre": round(centre("coef"), 3),
+        {"edge": "east", "layer": PIN_LAYER_SIDE, "centre": FROZEN_EAST_PIN_CENTRE,
          "pitch": PIN_PITCH_HORIZONTAL, "ports": EAST_PINS},
         {"edge": "south", "layer": PIN_LAYER_SOUTH, "start": round(core[0] + SOUTH_PIN_START, 3),
          "pitch": CLOCK_PIN_GAP, "ports": SOUTH_CLOCK_PINS},
@@ -298,7 +288,7 @@ def main():
         "die_area_mm2": round(die_area / 1e6, 3), "aspect": round(die[2] / die[3], 3),
         "cell_area_um2": round(cell_area, 1), "scan_cell_area_um2": round(scan_area, 1),
         "scan_flops": scan_flops, "macro_area_um2": round(macro_area, 1),
-        "expected_utilisation": round((placed_cell_area + macro_area) / (core_width * core_height), 4),
+        "expected_utilisation": round(utilisation, 4),
         "spine": [spine_x, round(spine_y, 3), round(spine_x + spine_width, 3), round(spine_y + spine_height, 3)],
         "halo": [HALO_X, HALO_Y], "macros": placements, "channels": channels,
         "hard_blockages": hard, "soft_blockages": soft, "units": units, "pins": pin_groups,

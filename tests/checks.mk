@@ -181,3 +181,32 @@ xcheck-bad:
 	else \
 		echo "FAIL $@: coef_valid without reset not reported ($$verdict)"; exit 1; \
 	fi
+
+# Frozen outline
+# The routed DEF keeps the die area and every pin of the frozen reference, and a netlist that
+# outgrows the frozen core stops the floorplan.
+.PHONY: outline-check outline-check-bad floorplan-fit-bad
+
+OUTLINE_DEF ?= $(FLOW_OUT)/7_route.def
+
+outline-check:
+	@python3 tests/check_outline.py --def $(OUTLINE_DEF) --reference tests/cases/outline_frozen.txt
+
+outline-check-bad:
+	@mkdir -p $(CHECK_DIR)
+	@! python3 tests/check_outline.py --def tests/cases/outline_bad/hearnet.def \
+		--reference tests/cases/outline_bad/reference.txt > $(CHECK_DIR)/outline_bad.log
+	@grep -q "found:    pin sb_valid Metal3 -360 -100 360 100 FIXED 360 1089900 N" $(CHECK_DIR)/outline_bad.log \
+		|| { cat $(CHECK_DIR)/outline_bad.log; echo "FAIL $@: the moved pin was not reported"; exit 1; }
+	@echo "PASS $@: a pin one pitch off its frozen place fails"
+
+floorplan-fit-bad: $(NETLIST)
+	@mkdir -p $(CHECK_DIR)/floorplan_fit
+	@python3 tests/oversize_netlist.py --netlist $(NETLIST) --out $(CHECK_DIR)/floorplan_fit/oversize.v
+	@! python3 flow/floorplan.py --netlist $(CHECK_DIR)/floorplan_fit/oversize.v \
+		--liberty $(firstword $(SLOW_LIBS)) $(foreach lef,$(MACRO_LEFS),--macro-lef $(lef)) \
+		--json $(CHECK_DIR)/floorplan_fit/floorplan.json --tcl $(CHECK_DIR)/floorplan_fit/geometry.tcl \
+		> $(CHECK_DIR)/floorplan_fit/floorplan.log 2>&1
+	@grep -q "does not fit the frozen outline" $(CHECK_DIR)/floorplan_fit/floorplan.log \
+		|| { cat $(CHECK_DIR)/floorplan_fit/floorplan.log; echo "FAIL $@: no stop on an oversized netlist"; exit 1; }
+	@echo "PASS $@: $$(tail -n 1 $(CHECK_DIR)/floorplan_fit/floorplan.log)"
