@@ -66,5 +66,9 @@ if missing:
 if not used:
     fail("the DEF places no cell of the LEF files")
 
-layout.write(out)
+# Stream dates would make every rebuild differ from the signed GDS, so none are written.
+save = pya.SaveLayoutOptions()
+save.format = "GDS2"
+save.gds2_write_timestamps = False
+layout.write(out, save)
 print(f"gds.py: {len(used)} cells from the kit's layouts, top {top.name}, written to {out}")
