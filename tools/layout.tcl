@@ -15,9 +15,12 @@ set layout_cts_options {-max_skew 0.2 -latency_as_skew}
 # Extraction reaches timing only with -for_timing, or through a SPEF written and read again.
 set layout_extract_options {-for_timing}
 
-# Timing repair on the detailed routes, which reroutes and extracts after each round
+# Timing repair on the detailed routes, which reroutes and extracts after each round. Its own
+# extraction prices only the nets near a bare limit exactly, and the others about 2% off, so
+# every net is extracted exactly. Its slew and load repair still mends only what breaks a bare
+# limit, whatever the margin (layout run 35), so flow/route.tcl repairs the margin on its own.
 proc repair_routed {setup_margin hold_margin design_margin} {
     repair_routed_timing -setup_margin $setup_margin -hold_margin $hold_margin \
-        -extract_args [list -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules] \
+        -extract_args [list -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules -exact] \
         -design_args [list -slew_margin $design_margin -cap_margin $design_margin]
 }
