@@ -11,12 +11,9 @@ Trees
 -----
 
 The first tree (run 21) came out as planned in its shape, but the global route of the routing
-stage then failed with 1,711 tracks of overflow at the channel ends:
-
-.. code-block:: text
-
-   [WARNING GRT-1285] 725 nets must cross the edge of the area from (583.2, 1281.6) to (1353.6, 1368.0) um
-   [ERROR GRT-0116] Global routing finished with congestion.
+stage then failed with 1,711 tracks of overflow at the channel ends. The router named 725 nets
+that had to cross the edge of the area from (583.2, 1281.6) to (1353.6, 1368.0) um and stopped
+with congestion (its log lines are kept under tools/, in the log excerpts).
 
 The tree builder had given the upper clock nets double width and spacing, and the delay cells in
 front of the SRAM inputs, which belong in the channels, had been legalised outside them, so their

@@ -8,8 +8,10 @@ the reset recovery checks and a new hot spot below the spine took over:
 .. code-block:: text
 
    u_shadow.mem_read[1]$_DFF_PN0_/RESET_B (sg13g2_sdfrbpq_1)    6.09   11.61   -5.52 (VIOLATED)
-   [INFO GRT-9011] Tightest area (1339.2, 28.8) (1368.0, 57.6) um: 146% of what detailed routing can fill
    die                                719      2465     10
+
+The global router put the tightest area at (1339.2, 28.8) to (1368.0, 57.6) um, at 146% of what
+detailed routing can fill (the log line is kept under tools/, in the log excerpts).
 
 Resets and scan enable
 ----------------------

@@ -15,14 +15,10 @@ Sign-off reads the LEF and Liberty files of the flow platform, whose technology 
 TopMetal1 via rule differently from the kit's and whose cell Liberty is an older release. The
 layout had been made with the kit's files. The flow now reads the platform's files for synthesis
 and layout, so that it times and draws with the same views as sign-off. With them, and the RTL of
-that day, placement ended far short (run 9):
-
-.. code-block:: text
-
-   [INFO RSZ-9930] The repair is taken back (WNS -1.374, TNS -155.0, area +0.3%): timed in full,
-                   it ended worse than it began.
-   [INFO LPN-0116] The worst path runs from u_capture.evt_valid$_DFF_PP0_/CLK to
-                   u_shadow.mem_addr\[4\]$_DFFE_PP0P_/D, with slack -3.905.
+that day, placement ended far short (run 9). Timing repair took all its steps back, because
+timed in full it ended worse than it began (WNS -1.374 ns, TNS -155.0 ns, area +0.3%), and the
+worst path ran from u_capture.evt_valid to u_shadow.mem_addr[4] with -3.905 ns of slack (the log
+lines are kept under tools/, in the log excerpts).
 
 Fix
 ---
