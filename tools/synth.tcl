@@ -1,7 +1,8 @@
 # Synthesis of hearnet, run by tools/tools.mk
 #
 # Inputs come from the environment: SYNTH_TOP, SYNTH_FILES, SYNTH_SDC, SYNTH_OUT (folder),
-# SYNTH_LIBS (standard cells first, since the first file sets the units), TECH_LEF, SYNTH_THREADS.
+# SYNTH_LIBS (standard cells first, since the first file sets the units), TECH_LEF, SYNTH_THREADS,
+# and optionally SYNTH_DEFINES (NAME=VALUE words).
 
 set top $::env(SYNTH_TOP)
 set out $::env(SYNTH_OUT)
@@ -27,7 +28,13 @@ set_keep_registers
 set_design_rules -same_polarity
 
 # Design
-read_rtl -top $top {*}$::env(SYNTH_FILES)
+set defines {}
+if {[info exists ::env(SYNTH_DEFINES)]} {
+    foreach define $::env(SYNTH_DEFINES) {
+        lappend defines -define $define
+    }
+}
+read_rtl -top $top {*}$defines {*}$::env(SYNTH_FILES)
 link_design $top
 read_sdc -read_dir /opt/signoff $::env(SYNTH_SDC)
 
