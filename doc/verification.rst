@@ -35,23 +35,89 @@ Testbench runs
      - R3 and S5: rst_ring_n alone during a write and a read after an odd number of accesses
    * - scan_mode
      - test mode: both trees on clk_scan, reset bypass, ring forwarding
+   * - saturate
+     - INPUT_ERRORS, ROWS_SENT and RETRAINS driven past 0xFFFF through the ports, and the block energies F_act and F_sh at their clamp (see below)
 
-The sign-off command runs the same eleven runs in Verilator, and ``make sim`` runs them in the four-state simulator.
+The first eleven runs are the bench of design.json, which the sign-off command runs in Verilator on the RTL and on both netlists, and ``make sim`` runs them in the four-state simulator.
+Run saturate plays 3.3 million line cycles, about five minutes for each start at gate level, so it stands in the sign-off configuration as a bench of its own ([[extra_bench]]).
+The sign-off command's coverage and mutants take it, its bench check and its gate-level runs do not, and ``make bench-saturate`` judges it in CI by the pass rule of ``make bench``.
 Each check was seen to fail once on a bad input (a flipped row, a wrong summary figure, a flipped statistics word, a removed mark, a missing file).
+
+Counters that hold at 0xFFFF
+----------------------------
+
+Four counters hold at 0xFFFF (INPUT_ERRORS, OVERRUNS, ROWS_SENT and RETRAINS), and so do the block residual energies F_act and F_sh of the plan's Statistics section.
+OVERRUNS is driven to 0xFFFF in run errors, by holding sb_valid high for 65,540 cycles.
+Run saturate drives the others, each in a case of its own after a line reset, through the ports as in normal use.
+Every case is written by the model, and its reads compare every counter and STATUS with the model's register values, once just below 0xFFFF and again after two or more further events.
+The testbench also counts the rows at the port and the retrain decisions of the case itself and compares ROWS_SENT and RETRAINS with them at every read, because the model cannot see coef_ready.
+
+A counter needs 65,536 events, so three of the cases play a short stretch of stimulus many times over (a loop).
+The generator plays every pass through the model and stops if any pass gives other verdicts, decisions or rows than the first, with frame numbers moved on by one pass.
+The testbench then checks every pass against the first, with all the usual checks of the coefficient port, marks, sequence numbers and swap latency.
+The loop and the reads are given by loop.hex and reads.hex, whose words are laid out in the case file format.
+In these cases the shadow never adapts (the reference is zero, or the received signal and the error are), so every coefficient row stays zero.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Drives
+     - Checks
+     - Line cycles
+     - Run time
+   * - sat_energy
+     - BLOCK_FRAMES 64, two blocks in which every residual is -2048 in both parts, so S_act = S_sh = 2^19 and F_act = F_sh = 65536 before the clamp, then a frame of ordinary residuals
+     - snapshots of subbands 5 and 63 after one and two saturated blocks (H_act = H_sh = 65,535 and 131,070), and the counters
+     - 16,512
+     - 0.3 s
+   * - sat_errors
+     - 65,537 passes of a block start (32 cycles after the previous one, the shortest the relock guard allows) and a wrong index
+     - INPUT_ERRORS at 65,533, 65,535 and held at 0xFFFF after 65,537 errors; SAMPLES at 65,537 across the carry into its upper half; OVERRUNS and RETRAINS stay 0
+     - 2,097,184
+     - 10 to 12 s
+   * - sat_rows
+     - BLOCK_FRAMES 5, DECIDE 0x03FF0310 (SWAP_BLOCKS 1, MARGIN 0), a loud residual and no echo, so every subband is marked at every block end; 1,026 blocks
+     - ROWS_SENT at 65,282 and held after 65,602 rows, every row and mark as in the other runs
+     - 656,640
+     - 4.3 s
+   * - sat_retrains
+     - BLOCK_FRAMES 4, DECIDE 0x03FF00F0 (JUMP_SHIFT 0, no correlation rise), fifteen loud blocks and a quiet one in turn, so every loud block end is an energy jump for all 64 subbands; 1,120 blocks
+     - RETRAINS at 65,280 and held after 66,240 retrains, with every decision as the model makes it
+     - 573,440
+     - 3.5 s
+
+The cycle counts leave out the ring accesses.
+The run times were taken with each case alone in the build of ``make bench``, twice, with other jobs on the machine.
+The whole run takes about 18 s there and 12.5 s in the sign-off command's own build, against the 40 s that design.json allows each run, and the other eleven runs take about 2.5 s together in ``make bench``.
+In the four-state simulator run saturate passed in 57 s, its compilation included.
+The relock guard sets the pace of sat_errors: every error unlocks the input, and the next block start must come 32 cycles after the last accepted sample, so 65,537 errors need 2.1 million cycles.
+Each case was seen to fail with the hold removed from its counter or from the clamp in the RTL.
+
+The sat_energy case is the first to take snapshot words from the model, and it showed that the model copied the row written back after the sample, not the row read for it as the interface's Statistics snapshot section gives.
+The model now copies the row read, and the earlier cases did not change, because none of them carried the model's snapshot.
+
+TAPS 4
+------
+
+``make bench-taps4`` builds the testbench and the RTL with the define HN_TAPS=4 in build/tb_taps4 and runs every run on the cases in tests/cases/taps4, which the generator writes at TAPS 4 beside the TAPS 8 cases.
+All twelve runs passed when saturate was still one of the bench runs (it then moved to its own bench, and ``make bench-taps4`` now runs the eleven).
+Given the TAPS 8 cases, the TAPS 4 build fails ten runs on rows that match no model row.
+The sign-off command, coverage and mutants see TAPS 8 only.
 
 Coverage and mutants
 --------------------
 
-The sign-off command's coverage check passed on commit 821e5ab, with the three branches below left unreached.
+The sign-off command's coverage check passed on the sources with run saturate as a bench run (``--only design,bench,coverage,mutants``), at 100% of lines and 99.7% of branches. Coverage takes the extra bench too, so the figure should stand, and the whole sign-off runs recorded in runs/ give it.
+Run saturate reaches the carry of SAMPLES and the clamp of the block energies, which were unreached before, so one branch is left.
 
 .. code-block:: text
 
-   rtl/hn_regs.sv:255       hn_regs       if    if (samples_low_full) begin
    rtl/hn_ring_node.sv:195  hn_ring_node  else  if (pending) begin
-   rtl/hn_stats.sv:85       hn_stats      cond_then  return eighth[16] ? 16'hFFFF : eighth[15:0];
 
-Its mutant check passed on the same commit, with four survivors.
-Two of them are now caught by better tests, and the other two change nothing that any port can show.
+Its mutant check passed in the same run, with 29 of 30 mutants caught over all modules and 19 of 20 in control logic.
+The table lists the four survivors that the earlier runs left.
+The first two are now caught by better tests, and the last two, which survived again here, change nothing that any port can show.
 
 .. list-table::
    :header-rows: 1
@@ -70,9 +136,12 @@ Two of them are now caught by better tests, and the other two change nothing tha
 Known weaknesses
 ----------------
 
-* INPUT_ERRORS, ROWS_SENT and RETRAINS holding at 0xFFFF and SAMPLES wrapping are not tested, because the relock guard makes 65,535 input errors take about two million cycles. OVERRUNS holding at 0xFFFF is tested.
+* SAMPLES wrapping at 2^32 is not tested, because 2^32 accepted samples take 8.6 billion cycles at full rate, about twelve hours at the 200,000 cycles a second of the RTL simulation. The carry into its upper half is tested in sat_errors.
+* F_act and F_sh reach their clamp only at the single input that gives S = 2^19 (every residual -2048 in both parts for a whole 64-frame block), so the clamp is tested at 65,536 alone. No larger value can occur.
+* In the saturation cases every coefficient row is zero, so the rows' content is checked only trivially there.
+* The saturate run does not go through the sign-off command's gate-level runs, which take only the bench of design.json. At the 11,500 line cycles a second that the errors run made there in sign-off run 4, its 3.3 million cycles would take about five minutes for each of eight starts.
 * The cases never reach the saturation paths of the normaliser or most of the 16 entries of its reciprocal table at the top level. The unit checks of the shadow array did, but they are not part of the repository.
-* No case uses TAPS below 8.
+* TAPS 4 is run only by ``make bench-taps4``. Coverage, mutants and the gate-level runs see TAPS 8 alone, and TAPS 5 to 7 are not run.
 * ROWS_SENT and STATUS bit 2 depend on coef_ready timing and are checked only where the testbench can predict them.
 * The race of design review item S5 (a reset clearing a synchroniser and its edge-detect register at different times) cannot be shown in RTL simulation. The structure that prevents it is checked by the sign-off command's crossing check only as far as that check reads reset crossings.
 * A mutant that held a reset synchroniser's bypass select low would delay the test-mode release by two edges, which the interface does not specify, so no test could catch it.

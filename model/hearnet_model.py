@@ -527,6 +527,7 @@ class HearNet:
 
     def process(self, result, x, d, r):
         sub = self.subbands[result.subband]
+        row_read = pack_stat_row(sub.stats)
 
         window = history_window(sub.history, self.hptr, x)
         sub.history = history_write(sub.history, self.hptr, x)
@@ -547,7 +548,7 @@ class HearNet:
         result.coefs = list(sub.coefs)
         result.stat_row = pack_stat_row(sub.stats)
         if self.snap_pending and self.snap_subband == result.subband:
-            self.snap_row = result.stat_row
+            self.snap_row = row_read
             self.snap_pending = False
             self.snap_valid = True
         self.track_mark(result)

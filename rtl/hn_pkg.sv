@@ -1,7 +1,7 @@
 package hn_pkg;
 
   // Sizing
-  localparam int TAPS = 8;
+  localparam int TAPS = `ifdef HN_TAPS `HN_TAPS `else 8 `endif;
   localparam int SUBBANDS = 64;
   localparam int HIST_DEPTH = 8;
 

@@ -80,3 +80,11 @@ reason = "request held on the ring side until the line side takes it on the requ
 [[retimed]]
 registers = ["u_ring_node.*"]
 reason = "synthesis joins the ring node's equal delay-line registers (stage_fill into stage_data, out_word and out_index into the stage registers), so their names no longer pair with the RTL's; the equivalence checker proves the netlist equal to the RTL (make equiv)"
+
+# Counters that hold at 0xFFFF
+# Run saturate plays 3.3 million line cycles, about five minutes for each start at gate level, so
+# it stands as a bench of its own: bench, coverage and mutants take it, the gate-level runs don't.
+[[extra_bench]]
+top = "hearnet_tb"
+files = ["tb/hearnet_tb.sv"]
+plusargs = ["+test=saturate"]

@@ -1,5 +1,6 @@
-# Testbench targets: "bench" runs every run in Verilator as sign-off does, "sim" runs them in the simulator.
-# Both work alone (make -f tb/bench.mk bench) and from the top Makefile.
+# Testbench targets: "bench" runs every run in Verilator as sign-off does, "sim" runs them in the simulator,
+# and "bench-taps4" runs every run in Verilator at TAPS 4. All work alone (make -f tb/bench.mk bench) and
+# from the top Makefile.
 
 include tools/sim.mk
 
@@ -25,7 +26,12 @@ BENCH_VERILATOR_DIR := $(BENCH_DIR)/verilator
 BENCH_BIN := $(BENCH_VERILATOR_DIR)/V$(BENCH_TOP)
 BENCH_SIM_DIR := $(BENCH_DIR)/sim
 
-.PHONY: bench sim bench-build
+# TAPS 4, with its own cases
+BENCH_TAPS4_DIR := build/tb_taps4
+BENCH_TAPS4_BIN := $(BENCH_TAPS4_DIR)/verilator/V$(BENCH_TOP)
+BENCH_TAPS4_CASES := tests/cases/taps4
+
+.PHONY: bench sim bench-build bench-taps4 bench-saturate
 
 $(BENCH_DIR)/files.f: design.json tb/bench.mk
 	@mkdir -p $(BENCH_DIR)
@@ -54,13 +60,42 @@ define BENCH_JUDGE
 	fi
 endef
 
-bench: $(BENCH_BIN)
-	@rm -f $(BENCH_VERILATOR_DIR)/failed
-	@$(BENCH_FIELD) '["bench"]["plusargs"]' > $(BENCH_VERILATOR_DIR)/runs.txt
+# Every run of design.json: $(1) target name, $(2) log folder, $(3) binary, $(4) plusargs added to each run
+define BENCH_ALL
+	@rm -f $(2)/failed
+	@$(BENCH_FIELD) '["bench"]["plusargs"]' > $(2)/runs.txt
 	@while read -r args; do \
-		$(call BENCH_JUDGE,$(BENCH_VERILATOR_DIR),$(BENCH_BIN) $(VERILATOR_RUN_FLAGS) $$args +period_ns=$(BENCH_PERIOD_NS)); \
-	done < $(BENCH_VERILATOR_DIR)/runs.txt
-	@if [ -f $(BENCH_VERILATOR_DIR)/failed ]; then echo "bench: $$(wc -l < $(BENCH_VERILATOR_DIR)/failed) run(s) failed"; exit 1; fi
+		$(call BENCH_JUDGE,$(2),$(3) $(VERILATOR_RUN_FLAGS) $$args $(4) +period_ns=$(BENCH_PERIOD_NS)); \
+	done < $(2)/runs.txt
+	@if [ -f $(2)/failed ]; then echo "$(1): $$(wc -l < $(2)/failed) run(s) failed"; exit 1; fi
+endef
+
+bench: $(BENCH_BIN)
+	$(call BENCH_ALL,bench,$(BENCH_VERILATOR_DIR),$(BENCH_BIN))
+
+$(BENCH_TAPS4_DIR)/files.f: design.json tb/bench.mk
+	@mkdir -p $(BENCH_TAPS4_DIR)
+	@printf '%s\n' +define+HN_TAPS=4 $(KIT_MODELS) $(BENCH_RTL) $(BENCH_FILES) > $@
+
+$(BENCH_TAPS4_BIN): $(BENCH_TAPS4_DIR)/files.f $(BENCH_RTL) $(BENCH_FILES)
+	@mkdir -p $(@D)
+	@$(call VERILATOR_BUILD,$(BENCH_TOP),$(@D),V$(BENCH_TOP),$(BENCH_TAPS4_DIR)/files.f) \
+		> $(@D)/build.log 2>&1 || { tail -30 $(@D)/build.log; exit 1; }
+
+bench-taps4: $(BENCH_TAPS4_BIN)
+	$(call BENCH_ALL,bench-taps4,$(BENCH_TAPS4_DIR)/verilator,$(BENCH_TAPS4_BIN),+cases=$(BENCH_TAPS4_CASES))
+
+# Counters that hold at 0xFFFF
+# Run saturate is sign-off's extra bench, which its coverage and mutants take but its bench check
+# does not judge, so it is judged here.
+BENCH_SATURATE_DIR := $(BENCH_DIR)/saturate
+
+bench-saturate: $(BENCH_BIN)
+	@mkdir -p $(BENCH_SATURATE_DIR)
+	@rm -f $(BENCH_SATURATE_DIR)/failed
+	@args=+test=saturate; \
+	$(call BENCH_JUDGE,$(BENCH_SATURATE_DIR),$(BENCH_BIN) $(VERILATOR_RUN_FLAGS) $$args +period_ns=$(BENCH_PERIOD_NS))
+	@if [ -f $(BENCH_SATURATE_DIR)/failed ]; then echo "bench-saturate: run saturate failed"; exit 1; fi
 
 sim: $(BENCH_DIR)/files.f
 	@mkdir -p $(BENCH_SIM_DIR)/cache

@@ -3,9 +3,13 @@
 
 module hearnet_tb;
 
-  // Sizes that follow the design. TAPS must match hn_pkg; the package is not imported because
-  // the netlist runs have none.
+  // Sizes that follow the design. TAPS must match hn_pkg, which takes the same define; the package
+  // is not imported because the netlist runs have none.
+`ifdef HN_TAPS
+  localparam int TAPS = `HN_TAPS;
+`else
   localparam int TAPS = 8;
+`endif
   localparam int SUBBANDS = 64;
   localparam int CLEAR_CYCLES = 256;
   localparam int SWAP_LATENCY_MAX = 18;
@@ -206,6 +210,8 @@ module hearnet_tb;
   logic [255:0] marks_mem [0:MARKS_MAX-1];
   logic [287:0] stats_mem [0:STATS_MAX-1];
   logic [31:0] summary_mem [0:15];
+  logic [79:0] loop_mem [0:1];
+  logic [111:0] reads_mem [0:LIST_MAX-1];
 
   int n_config = 0;
   int n_stim = 0;
@@ -215,7 +221,20 @@ module hearnet_tb;
   int n_marks = 0;
   int n_stats = 0;
   int n_summary = 0;
+  int n_loop = 0;
+  int n_reads = 0;
   bit has_stats = 0;
+
+  // Loop of a case: stim lines loop_first_line to the end are played loop_passes times, and each
+  // pass moves the frame numbers on by loop_frames
+  int loop_first_line = -1;
+  int loop_first_frame = 0;
+  int loop_frames = 0;
+  int loop_passes = 1;
+  int loop_pass = 0;
+  longint played = 0;
+  int read_next = 0;
+  longint rows_at_reads [$];
 
   bit [287:0] model_row [bit [31:0]];
   bit [255:0] model_stats [bit [31:0]];
@@ -332,7 +351,8 @@ module hearnet_tb;
   bit hold_active = 0;
   longint hold_start = 0;
   int seq_count = 0;
-  int seq_counted_entry = -1;
+  int seq_counted_frame = -1;
+  int marks_total = 0;
   longint last_decision_cycle = -1000;
   bit coef_quiet = 1;
   longint line_port_cycle [STIM_MAX];
@@ -435,6 +455,16 @@ module hearnet_tb;
       return {frame[23:0], sub[7:0]};
     endfunction
 
+    // A frame of a later pass of the loop, as the case files number it
+    static function automatic int case_frame(int frame);
+      if (loop_frames > 0 && frame >= loop_first_frame) return loop_first_frame + (frame - loop_first_frame) % loop_frames;
+      return frame;
+    endfunction
+
+    static function automatic int line_weight(int line);
+      return (loop_first_line >= 0 && line >= loop_first_line) ? loop_passes : 1;
+    endfunction
+
     static function automatic bit file_exists(string path);
       int fd;
       fd = $fopen(path, "r");
@@ -452,6 +482,8 @@ module hearnet_tb;
       `HN_LOAD(rows_mem, 320, ROWS_MAX, "rows.hex", n_rows, 1)
       `HN_LOAD(marks_mem, 256, MARKS_MAX, "marks.hex", n_marks, 1)
       `HN_LOAD(summary_mem, 32, 16, "summary.hex", n_summary, 1)
+      `HN_LOAD(loop_mem, 80, 2, "loop.hex", n_loop, 0)
+      `HN_LOAD(reads_mem, 112, LIST_MAX, "reads.hex", n_reads, 0)
       has_stats = 0;
       if (want_stats) begin
         `HN_LOAD(stats_mem, 288, STATS_MAX, "stats.hex", n_stats, 1)
@@ -469,6 +501,23 @@ module hearnet_tb;
         end
       for (int i = 1; i < n_midw; i++)
         if (midw_mem[i][63:48] < midw_mem[i-1][63:48]) fail($sformatf("case %s: midwrites out of order", name));
+      for (int i = 1; i < n_reads; i++)
+        if (reads_mem[i][111:80] < reads_mem[i-1][111:80]) fail($sformatf("case %s: reads out of order", name));
+
+      loop_first_line = -1;
+      loop_first_frame = 0;
+      loop_frames = 0;
+      loop_passes = 1;
+      if (n_loop > 0) begin
+        loop_first_line = int'(loop_mem[0][79:64]);
+        loop_first_frame = int'(loop_mem[0][63:40]);
+        loop_frames = int'(loop_mem[0][39:24]);
+        loop_passes = int'(loop_mem[0][23:0]);
+        if (n_loop > 1 || loop_first_line >= n_stim || loop_frames == 0 || loop_passes == 0)
+          fail($sformatf("case %s: loop %020x does not fit the stimulus", name, loop_mem[0]));
+        for (int i = 0; i < n_midw; i++)
+          if (int'(midw_mem[i][63:48]) >= loop_first_line) fail($sformatf("case %s: midwrite inside the loop", name));
+      end
 
       model_row.delete();
       for (int i = 0; i < n_rows; i++)
@@ -485,8 +534,8 @@ module hearnet_tb;
         marks_at_frame[int'(marks_mem[i][239:216])] = i;
       end
 
-      $display("case %s: %0d lines, %0d config, %0d midwrites, %0d rows, %0d blocks, %0d stats",
-               name, n_stim, n_config, n_midw, n_rows, n_marks, n_stats);
+      $display("case %s: %0d lines, %0d config, %0d midwrites, %0d rows, %0d blocks, %0d stats, %0d passes, %0d reads",
+               name, n_stim, n_config, n_midw, n_rows, n_marks, n_stats, loop_passes, n_reads);
     endtask
 
     // Consistency of the case's own counts
@@ -498,13 +547,17 @@ module hearnet_tb;
       retrains = 0;
       for (int i = 0; i < n_stim; i++)
         case (verdict_mem[i][31:30])
-          2'd0: accepted++;
-          2'd1: overruns++;
-          2'd2: input_errors++;
+          2'd0: accepted += line_weight(i);
+          2'd1: overruns += line_weight(i);
+          2'd2: input_errors += line_weight(i);
           default: ;
         endcase
       for (int i = 0; i < n_marks; i++)
-        retrains += $countones(marks_mem[i][79:16]);
+        retrains += $countones(marks_mem[i][79:16]) *
+                    ((loop_frames > 0 && int'(marks_mem[i][239:216]) >= loop_first_frame) ? loop_passes : 1);
+      if (input_errors > 65535) input_errors = 65535;
+      if (overruns > 65535) overruns = 65535;
+      if (retrains > 65535) retrains = 65535;
       if (accepted != summary_mem[0] || input_errors != summary_mem[1] || overruns != summary_mem[2])
         fail($sformatf("case %s: verdicts give %0d/%0d/%0d, summary %0d/%0d/%0d", case_name,
                        accepted, input_errors, overruns, summary_mem[0], summary_mem[1], summary_mem[2]));
@@ -754,7 +807,8 @@ module hearnet_tb;
       end
       hold_active = 0;
       seq_count = 0;
-      seq_counted_entry = -1;
+      seq_counted_frame = -1;
+      marks_total = 0;
       marks.delete();
       coef_quiet = 1;
       offer_prev = 0;
@@ -784,11 +838,11 @@ module hearnet_tb;
       int e;
       bit [63:0] mark_bits, cancel_bits, retrain_bits;
       Mark m;
-      if (!marks_at_frame.exists(frame)) begin
+      if (!marks_at_frame.exists(case_frame(frame))) begin
         fail($sformatf("no marks entry for a block ending in frame %0d", frame));
         return;
       end
-      e = marks_at_frame[frame];
+      e = marks_at_frame[case_frame(frame)];
       mark_bits = marks_mem[e][207:144];
       cancel_bits = marks_mem[e][143:80];
       retrain_bits = marks_mem[e][79:16];
@@ -805,10 +859,11 @@ module hearnet_tb;
         if (in_row && row_sub == sub) partly_sent_hits++;
       end
       if (mark_bits[sub]) begin
-        if (seq_counted_entry != e) begin
+        if (seq_counted_frame != frame) begin
           seq_count++;
-          seq_counted_entry = e;
+          seq_counted_frame = frame;
         end
+        marks_total++;
         m = new();
         m.sub = sub;
         m.frame = frame;
@@ -818,12 +873,22 @@ module hearnet_tb;
       end
     endfunction
 
+    // In a loop, marks that can no longer matter are dropped while no row is at the port, so that
+    // the list stays short. Other runs keep them for the checks at their end.
+    static function automatic void prune_marks(longint p);
+      Mark kept [$];
+      if (loop_first_line < 0 || in_row || (offer_prev && !taken_prev)) return;
+      foreach (marks[i])
+        if (mark_live(marks[i], p) || (marks[i].maybe && !marks[i].consumed)) kept.push_back(marks[i]);
+      marks = kept;
+    endfunction
+
     // Block end: start a latency measurement when nothing earlier is waiting
     static function automatic void block_end(int frame, longint p);
       int e;
       bit clean;
-      if (!marks_at_frame.exists(frame)) return;
-      e = marks_at_frame[frame];
+      if (!marks_at_frame.exists(case_frame(frame))) return;
+      e = marks_at_frame[case_frame(frame)];
       if (marks_mem[e][207:144] == 0) return;
       clean = !in_row && !(offer_prev && !taken_prev) && !maybe_open();
       foreach (marks[i])
@@ -879,6 +944,7 @@ module hearnet_tb;
       v = verdict_mem[i];
       sub = int'(stim_mem[i][77:72]);
       frame = int'(v[23:0]);
+      if (loop_first_line >= 0 && i >= loop_first_line) frame += loop_pass * loop_frames;
       case (v[31:30])
         2'd0: begin
           acc_count++;
@@ -895,6 +961,7 @@ module hearnet_tb;
             hold_active = 0;
             coef_quiet = 0;
             block_end(frame, p);
+            prune_marks(p);
           end
         end
         2'd1: ovr_count++;
@@ -946,24 +1013,80 @@ module hearnet_tb;
       return 0;
     endfunction
 
+    // Reads listed by the case for this point, after the port has gone idle, and the counters
+    // that the bench follows itself
+    static task automatic case_reads();
+      bit [31:0] value;
+      bit [31:0] want;
+      bit [31:0] mask;
+      int guard;
+      stop_input();
+      guard = 0;
+      while ((in_row || offer_prev) && guard < 20000) begin
+        @(posedge line_clock);
+        guard++;
+      end
+      repeat (20) @(posedge line_clock);
+      while (read_next < n_reads && longint'(reads_mem[read_next][111:80]) == played) begin
+        want = reads_mem[read_next][63:32];
+        mask = reads_mem[read_next][31:0];
+        reg_read(reads_mem[read_next][79:64], value);
+        if ((value & mask) != (want & mask))
+          fail($sformatf("register %04x reads %08x after %0d lines, model %08x (mask %08x)", reads_mem[read_next][79:64],
+                         value, played, want, mask));
+        read_next++;
+      end
+      check_counters_now();
+      reg_read(A_ROWS_SENT, value);
+      if (value != (rows_sent > 65535 ? 32'hFFFF : 32'(rows_sent)))
+        fail($sformatf("ROWS_SENT %0d after %0d lines, rows seen at the port %0d", value, played, rows_sent));
+      reg_read(A_RETRAINS, value);
+      if (value != (retrain_count > 65535 ? 32'hFFFF : 32'(retrain_count)))
+        fail($sformatf("RETRAINS %0d after %0d lines, expected %0d", value, played, retrain_count));
+      rows_at_reads.push_back(rows_sent);
+      $display("reads after %0d lines: %0d accepted, %0d input errors, %0d overruns, %0d retrains, %0d rows",
+               played, acc_count, err_count, ovr_count, retrain_count, rows_sent);
+    endtask
+
     // Play the loaded case from the current state of the DUT
     static task automatic play_case(int stop_line = -1, bit do_config = 1);
       int mw;
       int gap;
       bit [31:0] value;
+      real cycles;
+      bit stopped;
       mw = 0;
       playing = 1;
       last_line_driven = -1;
+      played = 0;
+      read_next = 0;
+      rows_at_reads.delete();
       if (do_config)
         for (int i = 0; i < n_config; i++) reg_write(config_mem[i][47:32], config_mem[i][31:0]);
-      arm_watchdog((n_stim * 4.0 + n_midw * 2000.0 + 200000.0) * line_period + 400000.0);
+      if (n_loop > 0) begin
+        cycles = 0.0;
+        for (int i = 0; i < n_stim; i++) cycles += real'(stim_mem[i][103:88]) * line_weight(i);
+        arm_watchdog((cycles + n_reads * 2000.0 + 200000.0) * line_period + 400000.0);
+      end else begin
+        arm_watchdog((n_stim * 4.0 + n_midw * 2000.0 + 200000.0) * line_period + 400000.0);
+      end
       @(negedge line_clock);
-      for (int i = 0; i < n_stim; i++) begin
-        if (stop_line >= 0 && i >= stop_line) break;
-        if (abort_play) break;
+      stopped = 0;
+      for (loop_pass = 0; loop_pass < loop_passes && !stopped; loop_pass++)
+      for (int i = (loop_pass == 0 ? 0 : loop_first_line); i < n_stim; i++) begin
+        if ((stop_line >= 0 && i >= stop_line) || abort_play) begin
+          stopped = 1;
+          break;
+        end
+
+        // Reads that the case makes with the input stopped
+        if (read_next < n_reads && longint'(reads_mem[read_next][111:80]) == played) begin
+          case_reads();
+          @(negedge line_clock);
+        end
 
         // Ring writes that the case makes with the input stopped
-        if (mw < n_midw && int'(midw_mem[mw][63:48]) == i) begin
+        if (loop_pass == 0 && mw < n_midw && int'(midw_mem[mw][63:48]) == i) begin
           stop_input();
           if (midwrite_needs_swap && live_marks_exist(line_cycle)) midwrite_swap_seen++;
           while (mw < n_midw && int'(midw_mem[mw][63:48]) == i) begin
@@ -1029,12 +1152,18 @@ module hearnet_tb;
           idle_input();
         end
         @(negedge line_clock);
-        if (abort_play) break;
+        if (abort_play) begin
+          stopped = 1;
+          break;
+        end
         drive_line(i);
+        played++;
         last_line_driven = i;
       end
       @(negedge line_clock);
       idle_input();
+      if (!stopped && read_next < n_reads) case_reads();
+      if (!stopped && read_next < n_reads) fail($sformatf("case %s: %0d reads left after the last line", case_name, n_reads - read_next));
       if (probe_lines.size() > 0 && probe_lines[0] == n_stim) begin
         stop_input();
         reg_read(A_SAMPLES, value);
@@ -1084,7 +1213,7 @@ module hearnet_tb;
         fail($sformatf("STATUS swap busy %0d, expected %0d", value[2], busy_want));
       check_rw_registers();
       $display("case %s: %0d accepted, %0d rows sent for %0d marks, sequence %0d, swap_last judged %0d times, %0d rows followed back to back",
-               case_name, acc_count, rows_sent, marks.size(), seq_count, swap_last_checked, chain_checked);
+               case_name, acc_count, rows_sent, marks_total, seq_count, swap_last_checked, chain_checked);
     endtask
 
     // Coefficient port
@@ -1276,18 +1405,18 @@ module hearnet_tb;
       match_lo = -1;
       match_hi = -1;
       for (int f = row_lo_frame; f <= row_hi_frame; f++) begin
-        key = frame_key(f, row_sub);
+        key = frame_key(case_frame(f), row_sub);
         if (model_row.exists(key) && model_row[key] == row_taps) begin
           if (match_lo < 0) match_lo = f;
           match_hi = f;
         end
       end
       if (match_lo < 0) begin
-        key = frame_key(row_lo_frame, row_sub);
+        key = frame_key(case_frame(row_lo_frame), row_sub);
         fail($sformatf("row of subband %0d matches no model row of frames %0d to %0d", row_sub, row_lo_frame, row_hi_frame));
         $display("  sent     %072x", row_taps);
         if (model_row.exists(key)) $display("  frame %0d %072x", row_lo_frame, model_row[key]);
-        key = frame_key(row_hi_frame, row_sub);
+        key = frame_key(case_frame(row_hi_frame), row_sub);
         if (model_row.exists(key)) $display("  frame %0d %072x", row_hi_frame, model_row[key]);
         match_lo = row_hi_frame;
         match_hi = row_hi_frame;
@@ -1403,7 +1532,7 @@ module hearnet_tb;
         if (k == 0) begin
           if (row == 0) matched = 1;
         end else begin
-          key = frame_key(sample_frame_q[sub][k - 1], sub);
+          key = frame_key(case_frame(sample_frame_q[sub][k - 1]), sub);
           if (model_stats.exists(key) && model_stats[key] == row) matched = 1;
         end
       end
@@ -1412,7 +1541,7 @@ module hearnet_tb;
                        sample_frame_q[sub][first]));
         $display("  read  %064x", row);
         if (first > 0) begin
-          key = frame_key(sample_frame_q[sub][first - 1], sub);
+          key = frame_key(case_frame(sample_frame_q[sub][first - 1]), sub);
           if (model_stats.exists(key)) $display("  model %064x (frame %0d)", model_stats[key], sample_frame_q[sub][first - 1]);
         end
       end
@@ -1647,6 +1776,37 @@ module hearnet_tb;
       line_reset_pulse();
       wait_ready(6);
       check_reset_values();
+    endtask
+
+    // Counters and block energies driven past 0xFFFF, each case from its own line reset. Every
+    // counter must pass 0xFFFF by two events or more, and be read once just below it.
+    static task automatic test_saturate();
+      string names [4];
+      names = '{"sat_energy", "sat_errors", "sat_rows", "sat_retrains"};
+      foreach (names[k]) begin
+        load_case(names[k], 0);
+        if (k == 0) begin
+          power_on();
+        end else begin
+          line_reset_pulse();
+          wait_ready();
+        end
+        play_case();
+        case_end_checks();
+        if (rows_at_reads.size() < 2) fail($sformatf("%s: the case made fewer than two stops for reads", names[k]));
+        case (names[k])
+          "sat_errors":
+            if (err_count < 65537) fail($sformatf("sat_errors: only %0d input errors", err_count));
+          "sat_rows": begin
+            if (rows_sent < 65537) fail($sformatf("sat_rows: only %0d rows sent", rows_sent));
+            if (rows_at_reads.size() > 0 && !(rows_at_reads[0] > 65000 && rows_at_reads[0] < 65535))
+              fail($sformatf("sat_rows: first read at %0d rows, not just below 0xFFFF", rows_at_reads[0]));
+          end
+          "sat_retrains":
+            if (retrain_count < 65537) fail($sformatf("sat_retrains: only %0d retrains", retrain_count));
+          default: ;
+        endcase
+      end
     endtask
 
     // Ring run
@@ -2417,6 +2577,7 @@ module hearnet_tb;
       "reset_line": Bench::test_reset_line();
       "reset_ring": Bench::test_reset_ring();
       "scan_mode": Bench::test_scan_mode();
+      "saturate": Bench::test_saturate();
       default: fail({"unknown test ", test_name});
     endcase
     finish_bench();

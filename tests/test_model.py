@@ -488,7 +488,7 @@ def test_mark_sequence_and_rows():
 
 def test_snapshot_takes_next_processed_sample():
     model = hn.HearNet()
-    model.sample(1, 1, 0, data((10, 0)))
+    before = model.sample(1, 1, 0, data((10, 0)))
     model.write(hn.SNAP_CTRL, 0)
     assert model.read(hn.SNAP_CTRL)[0] == 0
     model.sample(2, 0, 1, data((10, 0)))
@@ -497,22 +497,35 @@ def test_snapshot_takes_next_processed_sample():
         model.sample(2, 0, subband, 0)
     result = model.sample(2, 0, 0, data((32, 0)))
     assert model.read(hn.SNAP_CTRL)[0] == 1 << 31
-    assert model.read(hn.SNAP_DATA)[0] == result.stat_row & 0xFFFFFFFF
-    assert model.read(hn.SNAP_DATA + 28)[0] == result.stat_row >> 224
+
+    # The copy is the row read for that sample, as it stood after the subband's previous sample
+    assert result.stat_row != before.stat_row
+    assert model.read(hn.SNAP_DATA)[0] == before.stat_row & 0xFFFFFFFF
+    assert model.read(hn.SNAP_DATA + 28)[0] == before.stat_row >> 224
 
 
 # Generated cases
 
 CASES = os.path.join(os.path.dirname(os.path.abspath(__file__)), "cases")
+FOLDERS = [CASES, os.path.join(CASES, "taps4")]
 WIDTHS = {"config.hex": 12, "stim.hex": 26, "midwrites.hex": 16, "verdict.hex": 8, "rows.hex": 80,
-          "marks.hex": 64, "summary.hex": 8, "stats.hex": 72}
+          "marks.hex": 64, "summary.hex": 8, "stats.hex": 72, "loop.hex": 20, "reads.hex": 28}
 CASE_NAMES = ["workload", "errors", "swap_r1", "backpressure", "retrain", "frames12", "adapt_off", "snapshot"]
+LOOP_NAMES = ["sat_errors", "sat_rows", "sat_retrains"]
+EXTRA_FILES = {"snapshot": {"stats.hex"}, "sat_energy": {"reads.hex"},
+               **{name: {"loop.hex", "reads.hex"} for name in LOOP_NAMES}}
 
 
-@pytest.mark.parametrize("name", CASE_NAMES)
-def test_case_files_parse(name):
-    folder = os.path.join(CASES, name)
-    expected = set(WIDTHS) if name == "snapshot" else set(WIDTHS) - {"stats.hex"}
+def read_words(folder, name, file):
+    with open(os.path.join(folder, name, file)) as handle:
+        return [int(line, 16) for line in handle.read().splitlines()[1:-1]]
+
+
+@pytest.mark.parametrize("root", FOLDERS)
+@pytest.mark.parametrize("name", CASE_NAMES + ["sat_energy"] + LOOP_NAMES)
+def test_case_files_parse(root, name):
+    folder = os.path.join(root, name)
+    expected = set(WIDTHS) - {"stats.hex", "loop.hex", "reads.hex"} | EXTRA_FILES.get(name, set())
     assert set(os.listdir(folder)) == expected
     for file in expected:
         with open(os.path.join(folder, file)) as handle:
@@ -533,6 +546,28 @@ def test_summary_matches_verdicts():
         assert summary[0] == verdicts.count(0)
         assert summary[1] == verdicts.count(2)
         assert summary[2] == verdicts.count(1)
+
+
+@pytest.mark.parametrize("root", FOLDERS)
+@pytest.mark.parametrize("name", LOOP_NAMES)
+def test_loop_summary_counts_every_pass(root, name):
+    (loop,) = read_words(root, name, "loop.hex")
+    first_line, passes = loop >> 64, loop & 0xFFFFFF
+    verdicts = [word >> 30 for word in read_words(root, name, "verdict.hex")]
+    weights = [passes if line >= first_line else 1 for line in range(len(verdicts))]
+    summary = read_words(root, name, "summary.hex")
+    assert summary[0] == sum(w for v, w in zip(verdicts, weights) if v == 0)
+    assert summary[1] == min(sum(w for v, w in zip(verdicts, weights) if v == 2), 0xFFFF)
+
+
+def test_loop_refuses_a_body_that_does_not_repeat():
+    import gen_cases
+    case = gen_cases.Case("bad", 1)
+    for subband in range(64):
+        case.send(2, subband == 0, subband, (0, 0), (0, 0), (0, 0))
+    # BLOCK_FRAMES is 16, so the block start of the second pass comes in frame 1
+    with pytest.raises(gen_cases.CaseError):
+        case.repeat(0, 2)
 
 
 def test_cases_match_generator():
