@@ -34,7 +34,7 @@ export FLOW_OUT := build/flow
 FLOW_LAST ?= grt
 LAYOUT_COMMON := flow/common.tcl $(LAYOUT_TOOL_TCL)
 
-.PHONY: synth floorplan scan pdn place grt cts route gds flow pictures check-floorplan signoff-early clean-flow FORCE
+.PHONY: synth synth-taps4 floorplan scan pdn place grt cts route gds flow pictures check-floorplan signoff-early clean-flow FORCE
 
 synth: $(NETLIST)
 floorplan: $(FLOW_OUT)/1_floorplan.odb
@@ -71,6 +71,16 @@ $(NETLIST): $(SYNTH_DIR)/synth.sum
 		SYNTH_LIBS="$(SLOW_LIBS)" SYNTH_THREADS=8 $(SYNTH_RUN) > $(SYNTH_DIR)/synth.log 2>&1 \
 		|| { tail -40 $(SYNTH_DIR)/synth.log; exit 1; }
 	@grep -A3 "^Chip area\|cells$$" $(SYNTH_DIR)/synth.log | head -8
+
+# TAPS 4, for its cell count only; the released block is TAPS 8
+SYNTH_TAPS4_DIR := build/synth_taps4
+
+synth-taps4:
+	@mkdir -p $(SYNTH_TAPS4_DIR)
+	@SYNTH_TOP=hearnet SYNTH_FILES="$(RTL)" SYNTH_SDC=$(SDC_FUNC) SYNTH_OUT=$(SYNTH_TAPS4_DIR) SYNTH_DEFINES=HN_TAPS=4 \
+		SYNTH_LIBS="$(SLOW_LIBS)" SYNTH_THREADS=8 $(SYNTH_RUN) > $(SYNTH_TAPS4_DIR)/synth.log 2>&1 \
+		|| { tail -40 $(SYNTH_TAPS4_DIR)/synth.log; exit 1; }
+	@grep -A3 "^Chip area\|cells$$" $(SYNTH_TAPS4_DIR)/synth.log | head -8
 
 # Floorplan, scan swap and power grid
 $(FLOW_OUT)/1_floorplan.sum: $(NETLIST) FORCE
@@ -156,4 +166,5 @@ signoff-early: $(FLOW_OUT)/4_place.odb
 clean-flow:
 	rm -rf $(FLOW_OUT) $(SYNTH_DIR)
 
+include flow/views.mk
 include ci.mk

@@ -3,8 +3,11 @@
 SIGNOFF := signoff
 SIGNOFF_CONFIG := signoff/hearnet.toml
 SIGNOFF_JOBS ?= 4
+SIGNOFF_OUT ?= build/signoff/hearnet
+# --record renews runs/signoff.csv, --release applies the release bars
+SIGNOFF_FLAGS ?=
 
-.PHONY: ci ci-model ci-bench ci-flow ci-early ci-checks flow-checks flow-gate flow-gate-bad signoff
+.PHONY: ci ci-model ci-bench ci-flow ci-early ci-checks flow-checks flow-gate flow-gate-bad signoff release
 
 ci: ci-model ci-bench ci-flow ci-early ci-checks
 
@@ -16,10 +19,11 @@ ci-model:
 # Sign-off on the RTL and the testbench
 ci-bench:
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --only lock,design,bench,coverage,mutants --out build/signoff_ci
+	$(MAKE) bench-saturate bench-taps4
 
 # Layout at full size through detailed routing, held to the pending list
 ci-flow:
-	$(MAKE) flow FLOW_LAST=route
+	$(MAKE) flow FLOW_LAST=gds
 	$(MAKE) flow-gate flow-gate-bad
 
 flow-checks: $(FLOW_OUT)/7_route.odb
@@ -40,10 +44,14 @@ ci-early: $(FLOW_OUT)/4_place.odb
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --early $(FLOW_OUT)/4_place.def --out build/signoff_early
 
 # Project checks
-ci-checks: check-floorplan outline-check outline-check-bad floorplan-fit-bad scan-check scan-check-bad xcheck xcheck-bad equiv equiv-bad clock-report hold-table hold-table-bad
+ci-checks: check-floorplan outline-check outline-check-bad floorplan-fit-bad views-check views-check-bad scan-check scan-check-bad xcheck xcheck-bad equiv equiv-bad clock-report hold-table hold-table-bad
 
-# Everything from a clean checkout to GDS, then the whole sign-off and the project's checks
+# Everything from a clean checkout to GDS, then the whole sign-off, the project's checks and the views
 signoff:
 	$(MAKE) flow FLOW_LAST=gds
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --out build/signoff/hearnet
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)
 	$(MAKE) ci-checks
+	$(MAKE) views-summary VIEWS_SIGNOFF_REPORT=$(SIGNOFF_OUT)/report.json
+
+release:
+	$(MAKE) signoff SIGNOFF_FLAGS=--release SIGNOFF_OUT=build/signoff/release

@@ -1,25 +1,167 @@
 Integration notes
 =================
 
-Hear-Net is delivered as one hardened block, ``hearnet``, with its GDS, LEF, Liberty views for the slow, typical and fast corners, the routed netlist, SPEF and the SDC of each mode.
-This note lists what the chip level must provide and what it can rely on.
+Hear-Net is delivered as one hardened block, ``hearnet``, of 2070.72 x 1693.44 um in IHP SG13G2.
+It holds 14 SRAMs and about 83,000 placed cells, and runs on clk_line (6.51 ns), clk_ring (40 ns) and, in scan shift, clk_scan (40 ns).
+This note says what the chip level gets, what it must provide and what it can rely on.
+Every figure here comes from layout run 33, which sign-off run 4 passed, and from the views that ``make views`` built from it.
 
-Placement and pins
-------------------
+Views
+-----
 
-The subband input pins are on the west edge, so the block is placed with its west edge facing the filter bank.
-The coefficient port is on the east edge, facing the canceller across its routing channel.
-The clocks, resets, ring and scan ports are on the south edge, with the three clocks at its west end next to the node clock block.
-Supply enters on TopMetal1 pins along the north and south edges only, and the chip grid must join them there.
-Signals use Metal1 to Metal5, so the chip may route over the block on TopMetal1 and TopMetal2 only where its own grid allows.
+``make views`` writes the views into build/views/ from the routed database of the layout flow, together with summary.txt, which holds the figures used below.
 
-Clocks and resets
------------------
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Contents
+     - Corner
+   * - hearnet.gds
+     - the layout stream of the flow, copied unchanged
+     - none
+   * - hearnet.lef
+     - abstract with the outline, every signal pin on its layer and position, the supply pins, and obstructions
+     - none
+   * - hearnet.v
+     - flat netlist of the routed block, 83,129 instances, without fill cells and supply connections
+     - none
+   * - hearnet_slow.spef, hearnet_fast.spef
+     - parasitics of every routed net (see Parasitics)
+     - maximum and minimum capacitance
+   * - hearnet_func.sdc, hearnet_shift.sdc
+     - constraints of each mode, which need no other file
+     - any
+   * - hearnet_func_slow.lib, hearnet_func_fast.lib, hearnet_shift_slow.lib, hearnet_shift_fast.lib
+     - timing model of the block in one mode at one corner
+     - slow or fast
+
+The slow corner is the cell libraries at 1.08 V and 125 C with the slow SPEF, and the fast corner the cell libraries at 1.32 V and -40 C (the SRAMs' at -55 C) with the fast SPEF.
+No typical-corner view is built.
+
+The stream of layout run 33 differs from the one that sign-off run 4 passed only in the dates of its library and cell headers, because it was streamed again.
+
+The netlist leaves the fill cells out because they have no logic and only supply pins, so the chip's simulation and timing need no model of them.
+The block has no tap cells.
+The tie cells, the five antenna diodes and the hold-fix delay cells stay in, because they load or drive signal nets.
+The layout's own LVS is part of sign-off, so the chip checks the block through its GDS.
+
+Abstract
+--------
+
+The abstract closes Metal1 to Metal5 over the whole block, so the chip must not route signals across it on those layers.
+The signal pins lie inside that obstruction at the die edge, as usual for an abstract, and are reached from outside the block.
+On TopMetal1 only the 51 supply straps (3 um wide, 80 um apart) are obstructions, so the chip may use the gaps between them where its own grid allows.
+TopMetal2 is free.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pins
+     - Edge
+     - Layer
+   * - sb_valid, sb_block_start, sb_index, sb_data
+     - west, around y = 1219 um
+     - Metal3
+   * - coef_valid, coef_ready, coef_cmd, coef_addr, coef_data
+     - east, around y = 898 um
+     - Metal3
+   * - clk_line, clk_scan, clk_ring
+     - south, from x = 27.7 um, 19.2 um apart
+     - Metal4
+   * - resets, test_mode, scan_en, scan_in, scan_out, ring ports
+     - south, from x = 85.3 um
+     - Metal4
+   * - VDD (52 pins), VSS (50 pins)
+     - north and south, at each strap end
+     - TopMetal1
+
+The block is placed with its west edge facing the filter bank and its east edge facing the canceller across its routing channel.
+The three clock pins sit at the west end of the south edge, next to the node clock block.
+
+Supply
+------
+
+Supply enters only on the TopMetal1 pins, each 3 x 3 um at the end of a strap, along the north and south edges.
+The chip grid must join every pin there, from TopMetal1 at the edge or from TopMetal2 over the pin.
+With the block fed on those pins alone, sign-off run 4 found a static drop of 1.19% (14.3 mV) on the worst rail.
+
+Parasitics
+----------
+
+The kit's extraction rules for the router hold a single model, the nominal one.
+The kit also ships minimum, nominal and maximum rules made with open tools, which its own flow configuration leaves commented out in favour of the nominal rules from a reference extractor, so we do not use them either.
+Sign-off times its slow corner with every capacitance 1.12 times the nominal one and its fast corner with 0.88 times, with nominal resistance in both, and the views follow it so that the chip times the block as it was signed.
+
+Both SPEF files therefore come from one extraction of the routed block with the kit's nominal rules by the layout tool.
+hearnet_slow.spef has every ground and coupling capacitance, and every net total, multiplied by 1.12.
+hearnet_fast.spef has them multiplied by 0.88.
+Resistances are the nominal ones in both, the capacitance unit is 1 pF in both, and a comment under the header of each file states its factor.
+Coupling capacitances are kept as couplings.
+
+Note that this extraction is not sign-off's own. The mean clock arrivals below differ from sign-off's by up to 0.08 ns.
+
+Timing models and modes
+-----------------------
+
+Each mode has its own Liberty files, because the modes are different circuits at the ports.
+In func, test_mode is low and clk_line and clk_ring reach the registers. In shift, test_mode and scan_en are high and clk_scan drives both trees.
+A single model would carry clk_scan arcs into functional timing, and the model writer has no mode conditions to keep them apart.
+The chip therefore times each of its modes with the pair of files of the matching block mode.
+
+Each file was written in a session of its own with only its corner's libraries loaded. With both corners loaded, the model writer is known to give the fast model the slow clock-to-output delays, which would hide hold misses at the chip level.
+The models were written from the mode's SDC without its set_driving_cell lines, so no driver of ours is counted in an arc, and the chip's own driver is.
+The model writer leaves out exceptions given with -to or -through. Of ours, only the bound on scan_out in func and its hold exception touch a port.
+
+Every port has an arc or a check in the models, except those that a mode holds constant or does not clock: scan_en and test_mode in both modes, clk_scan in func, and clk_line and clk_ring in shift.
+
+Clocks
+------
+
+The insertion delay is the mean arrival of the rising edge at the block's registers, which is the point that every port budget counts from.
+The chip's tree balances to it, so it drives the block's clock pin earlier than the registers that the block talks to by this figure.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Corner
+     - Views (ns)
+     - Sign-off run 4 (ns)
+     - Model's clock tree path, min to max (ns)
+   * - clk_line
+     - slow
+     - 2.59
+     - 2.66
+     - 2.29 to 2.80
+   * - clk_line
+     - fast
+     - 1.06
+     - 1.14
+     - 0.96 to 1.18
+   * - clk_ring
+     - slow
+     - 2.55
+     - 2.55
+     - 2.55 to 2.57
+   * - clk_ring
+     - fast
+     - 1.06
+     - 1.07
+     - 1.07 to 1.08
+   * - clk_scan (shift)
+     - slow
+     - 2.74
+     - 2.80
+     - 2.42 to 2.97
+   * - clk_scan (shift)
+     - fast
+     - 1.11
+     - 1.18
+     - 0.99 to 1.23
 
 clk_line must come from the same root as the filter bank and canceller clocks.
-Its insertion delay inside the block is at most 3.0 ns, so the chip tree balances the block's clock pin about 3.0 ns earlier than the registers it talks to.
 clk_ring is asynchronous to clk_line, and all crossings are inside the block.
-clk_scan drives both of the block's trees when test_mode is high.
 
 rst_line_n and rst_ring_n may be asserted at any time and independently.
 Each is synchronised inside the block, so the chip need not release them synchronously.
@@ -28,26 +170,58 @@ After rst_line_n is released the block clears its memories for 256 cycles and th
 Interface timing
 ----------------
 
+The budgets count from the mean clock arrival at the block's registers.
+The SDC files tie each budget to one register clock pin, the one whose arrival lies nearest that mean at both corners (within 1 ps in layout run 33), so that a timer that knows nothing of the mean reads the same budgets.
+
+The table sets the budgets beside what the models allow, read at 0.1 ns input slew and 0.02 pF load and counted from the mean arrival.
+For an input, latest is the last arrival that still meets setup, and hold is the earliest change that still meets hold.
+For an output, latest is when the last bit is valid and hold is when the first bit can change.
+The model figures carry no clock uncertainty, which the chip adds at its level.
+
 .. list-table::
    :header-rows: 1
 
-   * - Interface
-     - Budget inside the block
-     - Outside the block
+   * - Ports
+     - Budget (ns)
+     - Slow, latest / hold (ns)
+     - Fast, latest / hold (ns)
    * - sb_* inputs
-     - arrive 2.6 ns after the clock edge at the latest
-     - the filter bank's registers and wires take at most 2.6 ns
-   * - coef_* outputs
-     - leave at most 6.51 - 3.4 ns after the edge
-     - the canceller's capture, including its channel, needs at most 3.4 ns
+     - arrive by 2.6, change from 0
+     - 5.24 / -0.55
+     - 5.99 / -0.22
    * - coef_ready input
-     - arrives 3.4 ns after the edge at the latest
-     - as for the outputs
-   * - ring ports
-     - 18 ns each way on the 40 ns clk_ring
-     - the ring's neighbours and wires take at most 18 ns
+     - arrive by 3.4, change from 0
+     - 4.32 / -1.00
+     - 5.58 / -0.38
+   * - coef_* outputs
+     - valid by 6.51 - 3.4 = 3.11, change from 0
+     - 1.82 / 0.67
+     - 0.72 / 0.32
+   * - ring_in_* inputs
+     - arrive by 18, change from 0
+     - 38.78 / -0.55
+     - 39.50 / -0.22
+   * - ring_out_* outputs
+     - valid by 40 - 18 = 22, change from 0
+     - 1.15 / 1.04
+     - 0.49 / 0.45
+   * - every input in shift
+     - arrive by 10, change from 0
+     - 35.48 / -0.38
+     - 38.36 / -0.12
+   * - every output in shift
+     - valid by 40 - 10 = 30, change from 0
+     - 2.27 / 0.69
+     - 0.87 / 0.32
 
-Budgets count from the mean clock arrival at the block's registers.
+Outside the block, the filter bank's registers and wires may take up to 2.6 ns, the canceller's capture with its channel 3.4 ns, and the ring's neighbours and wires 18 ns each way.
+In func the resets and scan_in have a 6 ns bound in place of a budget, and scan_out as well.
+
+Hold fixes
+----------
+
+Hold-only buffers take 1.74% of the standard-cell area in layout run 33 (1,744 cells, 23,756 um2), against a limit of 2%.
+Most of them (1.18%) pad the paths into the SRAMs. The table by cause, mode and corner is in the Status section of the Hear-Net README.
 
 Coefficient port
 ----------------
@@ -69,4 +243,21 @@ Test
 
 In scan shift, test_mode and scan_en are high, clk_scan drives both trees, and the reset synchronisers are bypassed.
 The block has eight scan chains, scan_in[7:0] to scan_out[7:0], balanced within 10%.
-In functional use test_mode, scan_en and scan_in must be tied low.
+
+In functional use the chip must tie off these ports:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Tie
+   * - test_mode
+     - low
+   * - scan_en
+     - low
+   * - scan_in[7:0]
+     - low
+   * - clk_scan
+     - low, as it is used only with test_mode high
+   * - scan_out[7:0]
+     - may stay unconnected

@@ -1,0 +1,10 @@
+# Functional mode of the reduced block, with one port misnamed
+create_clock -name clk_line -period 6.51 [get_ports clk_line]
+create_clock -name clk_ring -period 40.0 [get_ports clk_ring]
+set_propagated_clock [all_clocks]
+set_case_analysis 0 [get_ports test_mode]
+set_case_analysis 0 [get_ports scan_en]
+set_driving_cell -lib_cell sg13g2_buf_4 -pin X [get_ports {sb_* coef_ready}]
+set_input_delay -clock clk_line -max 2.6 [get_ports {sb_valid sb_dat[*]}]
+set_input_delay -clock clk_line -max 3.4 [get_ports coef_ready]
+set_output_delay -clock clk_line -max 3.4 [get_ports coef_valid]
