@@ -46,6 +46,20 @@ clock_tree_synthesis -buf_list {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} -root_b
     -sink_clustering_enable -sink_clustering_size 8 -sink_clustering_max_diameter 60 \
     -distance_between_buffers $::env(CTS_BUFFER_DISTANCE) -apply_ndr none {*}$layout_cts_options
 unset_clock_latency $macro_clocks
+
+# SRAM clock leaves
+# The tree builds the advance longer than asked (0.42 ns at sign-off's slow extraction in run 37),
+# which with the late end of the register tree put the skew with SRAMs over 0.6 ns. Each SRAM has
+# a leaf buffer of its own, and a weaker one in the same place takes part of the advance back.
+if {$::env(CTS_MACRO_LEAF_CELL) ne ""} {
+    foreach pin $macro_clocks {
+        set leaf [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]]
+        if {[llength [get_pins -of_objects [get_nets -of_objects $pin]]] != 2} {
+            error "cts: [get_full_name $pin] shares its leaf net"
+        }
+        replace_cell $leaf $::env(CTS_MACRO_LEAF_CELL)
+    }
+}
 keep_clock_leaves clkbuf_
 detailed_placement
 set_propagated_clock [all_clocks]

@@ -60,6 +60,25 @@ set_dont_use {sg13g2_sdf* sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfr
 repair_routed $::env(ROUTE_SETUP_MARGIN) $::env(ROUTE_HOLD_MARGIN) $::env(CTS_DESIGN_MARGIN)
 record_hold_cells $before {} $misses
 
+# Slew and load on the routed wires
+# The routed repair mends only what breaks a bare limit, so nets that kept less than the margin
+# stayed as they were: delay cells and weak buffers left by hold repair in front of SRAM pins,
+# and long nets out of flops (run 33 signed off at 0.594 ns of 0.595 and 299 fF of 300). They
+# are repaired once more on the extracted wires and routed again, and hold is then checked again.
+extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules {*}$layout_extract_options
+set before [instance_names]
+global_route -start_incremental
+repair_design -slew_margin $::env(CTS_DESIGN_MARGIN) -cap_margin $::env(CTS_DESIGN_MARGIN)
+keep_channel_cells
+detailed_placement
+global_route -end_incremental
+detailed_route -output_drc $::env(FLOW_OUT)/7_route_drc.rpt -bottom_routing_layer Metal2 \
+    -top_routing_layer Metal5 -verbose 1
+extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules {*}$layout_extract_options
+set misses [hold_misses $::env(ROUTE_HOLD_MARGIN)]
+repair_routed $::env(ROUTE_SETUP_MARGIN) $::env(ROUTE_HOLD_MARGIN) $::env(CTS_DESIGN_MARGIN)
+record_hold_cells $before {} $misses
+
 # Fill
 # Fill cells only, because the kit's decap cells break Metal1 spacing (M1.b) next to some cells.
 filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
@@ -74,3 +93,4 @@ check_antennas
 extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules {*}$layout_extract_options
 report_design_area
 report_scenes
+report_check_types -max_slew -max_capacitance -max_fanout

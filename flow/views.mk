@@ -6,7 +6,7 @@ VIEWS_FROM ?= $(FLOW_OUT)
 VIEWS_DB ?= $(VIEWS_FROM)/7_route.odb
 VIEWS_GDS ?= $(VIEWS_FROM)/hearnet.gds
 VIEWS_PLAN ?= $(VIEWS_FROM)/floorplan.json
-VIEWS_LAYOUT_RUN ?= 33
+VIEWS_LAYOUT_RUN ?= 40
 VIEWS_SIGNOFF_REPORT ?= build/signoff/hearnet/report.json
 VIEWS_HOLD_TABLE ?= build/clk/hold/hold_table.txt
 
