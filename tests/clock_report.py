@@ -210,6 +210,7 @@ def main():
     print("the second over flops and SRAM clock pins, which the clk_line limits and insertion take in.")
     print("Advance is the mean arrival at an SRAM's interface flops less that at its clock pin (min/mean/max")
     print("over SRAMs), and worst is the port flop farthest from the mean arrival at its clock's flops.")
+    print("Routed wires carry sign-off's capacitance: nominal extraction times 1.12 slow and 0.88 fast.")
     print()
     print(table(rows))
     print()

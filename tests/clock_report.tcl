@@ -3,9 +3,10 @@
 source flow/common.tcl
 read_db $::env(CLOCK_DB)
 source $::env(PLATFORM_DIR)/setRC.tcl
-read_modes
 
 # Parasitics
+# Routed wires are extracted with the kit's nominal rules and, as sign-off does, timed with
+# every capacitance scaled by CLOCK_CAP_SLOW at the slow corner and CLOCK_CAP_FAST at the fast.
 set block [ord::get_db_block]
 set routed 0
 foreach net [$block getNets] {
@@ -15,8 +16,31 @@ foreach net [$block getNets] {
     }
 }
 if {$routed} {
-    extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules {*}$layout_extract_options
+    extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+    set nominal [file rootname $::env(CLOCK_ARRIVALS)]_nominal.spef
+    write_spef $nominal
+    foreach lib $::env(FAST_LIBS) {
+        read_liberty $lib
+    }
+    set ::clock_tree_built 1
+    read_sdc -mode func $::env(SDC_FUNC)
+    read_sdc -mode shift $::env(SDC_SHIFT)
+    foreach corner {slow fast} factor [list $::env(CLOCK_CAP_SLOW) $::env(CLOCK_CAP_FAST)] {
+        set spef [file rootname $::env(CLOCK_ARRIVALS)]_$corner.spef
+        exec python3 flow/views_spef.py $nominal $spef --factor $factor \
+            --note "capacitance $factor times nominal, for the clock report"
+        read_spef -name $corner $spef
+    }
+    foreach mode {func shift} {
+        define_scene ${mode}_slow -mode $mode -liberty $::env(SLOW_LIBS) -spef slow
+        define_scene ${mode}_fast -mode $mode -liberty $::env(FAST_LIBS) -spef fast
+    }
+    foreach mode {shift func} {
+        set_mode $mode
+        set_propagated_clock [all_clocks]
+    }
 } else {
+    read_modes
     estimate_parasitics -placement
 }
 

@@ -6,9 +6,9 @@ EQ_DIR := build/eq
 CLK_DIR := build/clk
 SIGNOFF_THREADS := 4
 
-.PHONY: equiv equiv-synth equiv-bad clock-report hold-table hold-table-bad
+.PHONY: equiv equiv-synth equiv-bad clock-report hold-table hold-table-bad electrical-margin electrical-margin-bad
 
-equiv equiv-synth equiv-bad clock-report hold-table hold-table-bad: LAYOUT_THREADS = $(SIGNOFF_THREADS)
+equiv equiv-synth equiv-bad clock-report hold-table hold-table-bad electrical-margin: LAYOUT_THREADS = $(SIGNOFF_THREADS)
 
 # One check: name $1, log $2, steps in variable $3, and with $4 set the whole log on the screen.
 # The steps run under set -e with their output in the log, and the trap prints exactly one
@@ -108,6 +108,7 @@ clock_steps = \
 	else $(call signoff_stage,7_route 6_cts); layout=$(FLOW_OUT)/$$stage.odb; fi; \
 	$(call signoff_copy,$$layout,$(CLK_DIR)/hearnet.odb); \
 	CLOCK_DB=$(CLK_DIR)/hearnet.odb CLOCK_ARRIVALS=$(CLK_DIR)/arrivals.tsv \
+		CLOCK_CAP_SLOW=$(VIEWS_CAP_slow) CLOCK_CAP_FAST=$(VIEWS_CAP_fast) \
 		timeout 1800 $(LAYOUT_RUN) tests/clock_report.tcl > $(CLK_DIR)/arrivals.log 2>&1 \
 		|| { tail -20 $(CLK_DIR)/arrivals.log; exit 1; }; \
 	echo "Clock trees of $$layout"; \
@@ -159,3 +160,35 @@ hold_bad_steps = \
 
 hold-table-bad:
 	$(call signoff_check,$@,$(CLK_DIR)/hold_bad/check.log,hold_bad_steps,show)
+
+# Electrical margin
+# Sign-off reports its worst load and slew by slack alone, so the share of each pin's own limit is
+# measured here on the newest routed database at sign-off's slow extraction, against a margin of
+# MARGIN_PERCENT.
+MARGIN_DIR := build/margin
+MARGIN_PERCENT ?= 10
+MARGIN_LIBERTY = $(foreach lib,$(SLOW_LIBS),--liberty $(lib))
+
+margin_steps = \
+	mkdir -p $(MARGIN_DIR); \
+	$(call signoff_stage,7_route); \
+	$(call signoff_copy,$(FLOW_OUT)/$$stage.odb,$(MARGIN_DIR)/hearnet.odb); \
+	MARGIN_DB=$(MARGIN_DIR)/hearnet.odb MARGIN_OUT=$(MARGIN_DIR)/records.tsv MARGIN_CAP=$(VIEWS_CAP_slow) \
+		timeout 1800 $(LAYOUT_RUN) tests/electrical_margin.tcl > $(MARGIN_DIR)/records.log 2>&1 \
+		|| { tail -20 $(MARGIN_DIR)/records.log; exit 1; }; \
+	echo "Loads and slews of $(FLOW_OUT)/$$stage.odb"; \
+	timeout 300 python3 tests/electrical_margin.py $(MARGIN_DIR)/records.tsv $(MARGIN_LIBERTY) --margin $(MARGIN_PERCENT)
+
+electrical-margin:
+	$(call signoff_check,$@,$(MARGIN_DIR)/margin.txt,margin_steps,show)
+
+margin_bad_steps = \
+	mkdir -p $(MARGIN_DIR); \
+	status=0; python3 tests/electrical_margin.py tests/cases/margin_bad/records.tsv $(MARGIN_LIBERTY) \
+		--margin $(MARGIN_PERCENT) > $(MARGIN_DIR)/bad.txt || status=$$?; \
+	cat $(MARGIN_DIR)/bad.txt; \
+	[ $$status -eq 1 ] && grep -q "FAIL load: 1 pins keep less than" $(MARGIN_DIR)/bad.txt \
+		&& grep -q "^ok   slew" $(MARGIN_DIR)/bad.txt
+
+electrical-margin-bad:
+	$(call signoff_check,$@,$(MARGIN_DIR)/bad.log,margin_bad_steps)
