@@ -324,10 +324,65 @@ enable in place of a clock gate.
      - 0
      - 2,160,472
      - clock_tree_and_route.rst
+   * - 35 SRAM advance asked at 0.30 ns; routed repair extracts every net exactly
+     - gds
+     - +0.33 / +0.32 / +0.38
+     - 0.00 / 0.00 / 0.00
+     - +0.10
+     - 19
+     - 0
+     - -
+     - margins_and_rebuild.rst
+   * - 36 slew and load repaired with the margin on the routed wires
+     - gds
+     - +0.33 / +0.32 / +0.39
+     - 0.00 / 0.00 / 0.00
+     - +0.10
+     - 19
+     - 0
+     - -
+     - margins_and_rebuild.rst
+   * - 37 SRAM advance back at 0.35 ns, with the route repair of run 36
+     - gds
+     - +0.33 / +0.32 / +0.53
+     - 0.00 / 0.00 / 0.00
+     - +0.10
+     - 19
+     - 0
+     - 2,161,108
+     - margins_and_rebuild.rst
+   * - 38 tree skew bound 0.1 ns in place of 0.2 ns (dropped)
+     - gds
+     - +0.33 / +0.32 / +0.42
+     - 0.00 / 0.00 / 0.00
+     - +0.10
+     - 19
+     - 0
+     - 2,139,060
+     - margins_and_rebuild.rst
+   * - 39 a sg13g2_buf_16 in front of each SRAM clock pin (dropped)
+     - gds
+     - +0.33 / +0.32 / +0.44
+     - 0.00 / 0.00 / 0.00
+     - +0.10
+     - 19
+     - 0
+     - 2,154,203
+     - margins_and_rebuild.rst
+   * - 40 each SRAM's leaf clock buffer sized down to sg13g2_buf_4
+     - gds
+     - +0.33 / +0.32 / +0.47
+     - 0.00 / 0.00 / 0.00
+     - +0.10
+     - 19
+     - 0
+     - 2,150,761
+     - margins_and_rebuild.rst
 
 The pictures of run 11 are ``runs/img/floorplan_grid.png`` (the spine and the power grid) and
 ``runs/img/placement.png`` (the placed cells without the grid). Those of run 33 are
-``runs/img/placement_run33.png`` and ``runs/img/route_run33.png``.
+``runs/img/placement_run33.png`` and ``runs/img/route_run33.png``, and that of run 40 is
+``runs/img/route_run40.png``.
 
 The scripts of run 33 were run once more (run 34) after a change that only adds labels to the hold
 list, and gave a byte-identical DEF. The sign-off checks of layout and timing in
@@ -369,3 +424,9 @@ Sign-off runs
      - +0.369 / +0.037
      - none
      - signoff_run2.rst
+   * - 5
+     - run 40, rebuilt by ``make signoff`` in a clean clone of d3889c2
+     - PASS, 29 passed (record written, not compared)
+     - +0.157 / +0.063
+     - none
+     - signoff_run5.rst

@@ -1,16 +1,16 @@
 name,figure,value
 hearnet,bench_cycles_per_sample,2
 hearnet,bench_swap_latency_cycles,4
-hearnet,cell_area_um2,1.36824e+06
+hearnet,cell_area_um2,1.35853e+06
 hearnet,core_area_um2,3.44955e+06
 hearnet,die_area_um2,3.50664e+06
-hearnet,excepted_endpoints,218
+hearnet,excepted_endpoints,216
 hearnet,exceptions,14
-hearnet,hold_slack_ns,0.037225
+hearnet,hold_slack_ns,0.062728
 hearnet,max_delays_ns,6
 hearnet,period_ns,6.51
-hearnet,power_mw,201.002
-hearnet,setup_slack_ns,0.369059
+hearnet,power_mw,200.06
+hearnet,setup_slack_ns,0.156649
 hearnet,synth_cells,64674
-hearnet,timed_endpoints,44067
-hearnet,wire_length_um,5.7349e+06
+hearnet,timed_endpoints,44066
+hearnet,wire_length_um,5.78166e+06
