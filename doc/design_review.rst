@@ -4,7 +4,7 @@ Design review
 The plan was reviewed before design work, from the requirements and the plan alone, by reviewers who had no part in it.
 Each finding below came with a concrete failing case, and the plan now carries its fix.
 A second reading of the plan later added the cases S1 to S6.
-The last column names the test or run that covers each case. Every testbench run named there passed in sign-off run 2 (runs/signoff_run2.rst).
+The last column names the test or run that covers each case. Every testbench run named there passed in sign-off run 5 (runs/signoff_run5.rst).
 
 .. list-table::
    :header-rows: 1
@@ -34,17 +34,17 @@ The last column names the test or run that covers each case. Every testbench run
      - in shift mode the ring tree is about 2 ns shorter than the line tree, so ring port registers sit outside the port-register allowance of 1.2 ns
      - high
      - the clk_ring tree is built to clk_line's insertion delay within 0.3 ns
-     - clock report on layout run 33 (ring and line mean insertion 0.011 ns apart) and the clocks check of sign-off run 2 in shift mode, both passed
+     - clock report on layout run 40 (ring and line trees' mean insertion 0.024 ns apart in shift at the slow corner) and the clocks check of sign-off run 5 in shift mode, both passed, in sign-off run 5
    * - R5
      - with macros blocking Metal1 to Metal4 a 56 um channel has about 240 tracks for 265 nets going one way
      - high
      - statistics and coefficient macros paired face to face so each channel end carries about 140 nets, wider channels, history written through bit masks, one 16-bit field to the residual memories
-     - global route after placement, overflow per channel end: 19 tracks over the die in layout run 33, at most 6 at one channel end (runs/route_reserves.rst)
+     - global route after placement, overflow per channel end: 19 tracks over the die in layout runs 33 and 40, at most 6 at one channel end in run 33 (runs/route_reserves.rst)
    * - R6
      - SRAM data-input hold of 1.0 ns (slow) and 0.41 ns (fast) is not covered by a 0.35 ns clock advance
      - high
      - keep the advance and plan one delay cell per data, mask and address net, booked under the macro cause of the hold budget
-     - hold-fix table by cause (1.175% of cell area for the macro cause, layout run 33) and hold at every corner in sign-off run 2, both passed
+     - hold-fix table by cause (1.294% of cell area for the macro cause, layout run 40) and hold at every corner in sign-off run 5, both passed
    * - R7
      - with coef_ready low for three blocks, subbands that retrain or lose in the meantime are still sent later
      - medium

@@ -2,9 +2,9 @@ Integration notes
 =================
 
 Hear-Net is delivered as one hardened block, ``hearnet``, of 2070.72 x 1693.44 um in IHP SG13G2.
-It holds 14 SRAMs and about 83,000 placed cells, and runs on clk_line (6.51 ns), clk_ring (40 ns) and, in scan shift, clk_scan (40 ns).
+It holds 14 SRAMs and 82,707 placed cells, and runs on clk_line (6.51 ns), clk_ring (40 ns) and, in scan shift, clk_scan (40 ns).
 This note says what the chip level gets, what it must provide and what it can rely on.
-Every figure here comes from layout run 33, which sign-off run 4 passed, and from the views that ``make views`` built from it.
+Every figure here comes from layout run 40 as sign-off run 5 rebuilt it from a clean clone and passed it, and from the views that ``make views`` built from that database in the same run.
 
 Views
 -----
@@ -24,7 +24,7 @@ Views
      - abstract with the outline, every signal pin on its layer and position, the supply pins, and obstructions
      - none
    * - hearnet.v
-     - flat netlist of the routed block, 83,129 instances, without fill cells and supply connections
+     - flat netlist of the routed block, 82,721 instances with the 14 SRAMs, without fill cells and supply connections
      - none
    * - hearnet_slow.spef, hearnet_fast.spef
      - parasitics of every routed net (see Parasitics)
@@ -39,11 +39,11 @@ Views
 The slow corner is the cell libraries at 1.08 V and 125 C with the slow SPEF, and the fast corner the cell libraries at 1.32 V and -40 C (the SRAMs' at -55 C) with the fast SPEF.
 No typical-corner view is built.
 
-The stream of layout run 33 differs from the one that sign-off run 4 passed only in the dates of its library and cell headers, because it was streamed again.
+The stream is written without dates, so a rebuild repeats it byte for byte: sign-off run 5 rebuilt layout run 40's stream exactly (SHA-256 d85cf8d0...).
 
 The netlist leaves the fill cells out because they have no logic and only supply pins, so the chip's simulation and timing need no model of them.
 The block has no tap cells.
-The tie cells, the five antenna diodes and the hold-fix delay cells stay in, because they load or drive signal nets.
+The tie cells, the four antenna diodes and the hold-fix delay cells stay in, because they load or drive signal nets.
 The layout's own LVS is part of sign-off, so the chip checks the block through its GDS.
 
 Abstract
@@ -84,7 +84,7 @@ Supply
 
 Supply enters only on the TopMetal1 pins, each 3 x 3 um at the end of a strap, along the north and south edges.
 The chip grid must join every pin there, from TopMetal1 at the edge or from TopMetal2 over the pin.
-With the block fed on those pins alone, sign-off run 4 found a static drop of 1.19% (14.3 mV) on the worst rail.
+With the block fed on those pins alone, sign-off run 5 found a static drop of 1.24% (14.9 mV) on VSS, the worst rail, and 1.07% (12.9 mV) on VDD.
 
 Parasitics
 ----------
@@ -127,23 +127,23 @@ The chip's tree balances to it, so it drives the block's clock pin earlier than 
    * - Clock
      - Corner
      - Views (ns)
-     - Sign-off run 4 (ns)
+     - Sign-off run 5 (ns)
      - Model's clock tree path, min to max (ns)
    * - clk_line
      - slow
-     - 2.59
-     - 2.66
-     - 2.29 to 2.80
+     - 2.57
+     - 2.64
+     - 2.33 to 2.82
    * - clk_line
      - fast
      - 1.06
-     - 1.14
-     - 0.96 to 1.18
+     - 1.13
+     - 0.96 to 1.19
    * - clk_ring
      - slow
      - 2.55
      - 2.55
-     - 2.55 to 2.57
+     - 2.56 to 2.58
    * - clk_ring
      - fast
      - 1.06
@@ -151,14 +151,14 @@ The chip's tree balances to it, so it drives the block's clock pin earlier than 
      - 1.07 to 1.08
    * - clk_scan (shift)
      - slow
-     - 2.74
-     - 2.80
-     - 2.42 to 2.97
+     - 2.72
+     - 2.78
+     - 2.46 to 2.99
    * - clk_scan (shift)
      - fast
-     - 1.11
-     - 1.18
-     - 0.99 to 1.23
+     - 1.10
+     - 1.17
+     - 1.00 to 1.23
 
 clk_line must come from the same root as the filter bank and canceller clocks.
 clk_ring is asynchronous to clk_line, and all crossings are inside the block.
@@ -171,7 +171,7 @@ Interface timing
 ----------------
 
 The budgets count from the mean clock arrival at the block's registers.
-The SDC files tie each budget to one register clock pin, the one whose arrival lies nearest that mean at both corners (within 1 ps in layout run 33), so that a timer that knows nothing of the mean reads the same budgets.
+The SDC files tie each budget to one register clock pin, the one whose arrival lies nearest that mean at both corners (the same to the picosecond in layout run 40), so that a timer that knows nothing of the mean reads the same budgets.
 
 The table sets the budgets beside what the models allow, read at 0.1 ns input slew and 0.02 pF load and counted from the mean arrival.
 For an input, latest is the last arrival that still meets setup, and hold is the earliest change that still meets hold.
@@ -187,32 +187,32 @@ The model figures carry no clock uncertainty, which the chip adds at its level.
      - Fast, latest / hold (ns)
    * - sb_* inputs
      - arrive by 2.6, change from 0
-     - 5.24 / -0.55
+     - 5.25 / -0.54
      - 5.99 / -0.22
    * - coef_ready input
      - arrive by 3.4, change from 0
-     - 4.32 / -1.00
-     - 5.58 / -0.38
+     - 4.26 / -1.00
+     - 5.55 / -0.39
    * - coef_* outputs
      - valid by 6.51 - 3.4 = 3.11, change from 0
-     - 1.82 / 0.67
-     - 0.72 / 0.32
+     - 1.92 / 0.47
+     - 0.70 / 0.21
    * - ring_in_* inputs
      - arrive by 18, change from 0
-     - 38.78 / -0.55
-     - 39.50 / -0.22
+     - 38.78 / -0.56
+     - 39.50 / -0.23
    * - ring_out_* outputs
      - valid by 40 - 18 = 22, change from 0
-     - 1.15 / 1.04
-     - 0.49 / 0.45
+     - 1.12 / 1.06
+     - 0.48 / 0.46
    * - every input in shift
      - arrive by 10, change from 0
-     - 35.48 / -0.38
-     - 38.36 / -0.12
+     - 35.36 / -0.52
+     - 38.28 / -0.19
    * - every output in shift
      - valid by 40 - 10 = 30, change from 0
-     - 2.27 / 0.69
-     - 0.87 / 0.32
+     - 2.38 / 0.48
+     - 0.90 / 0.21
 
 Outside the block, the filter bank's registers and wires may take up to 2.6 ns, the canceller's capture with its channel 3.4 ns, and the ring's neighbours and wires 18 ns each way.
 In func the resets and scan_in have a 6 ns bound in place of a budget, and scan_out as well.
@@ -220,8 +220,8 @@ In func the resets and scan_in have a 6 ns bound in place of a budget, and scan_
 Hold fixes
 ----------
 
-Hold-only buffers take 1.74% of the standard-cell area in layout run 33 (1,744 cells, 23,756 um2), against a limit of 2%.
-Most of them (1.18%) pad the paths into the SRAMs. The table by cause, mode and corner is in the Status section of the Hear-Net README.
+Hold-only buffers take 1.815% of the standard-cell area in layout run 40 (1,809 cells, 24,663 um2, sign-off run 5), against a limit of 2%.
+Most of them (1.29%) pad the paths into the SRAMs. The table by cause, mode and corner is in the Status section of the Hear-Net README.
 
 Coefficient port
 ----------------

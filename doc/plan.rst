@@ -533,71 +533,73 @@ clk_line enters at the southwest corner of the south edge and reaches its regist
 The kit's fanout limit of eight binds clock nets too, so a leaf drives eight sinks at most.
 The tree builder is held to a skew of 0.2 ns, because it spends skew on data paths otherwise, and clock nets keep the default width and spacing, since the channel ends have no tracks to spare.
 The SRAM clock pins are given a latency of -0.35 ns before the tree is built, which the builder turns into an advance and then removes.
+The builder makes that advance longer than asked, so each SRAM's own leaf buffer, a sg13g2_buf_16 that drives the clock pin alone, is then sized down to sg13g2_buf_4 in its place, which takes about 0.08 ns of the advance back (layout run 40).
 Clock gates sit early in their branch, which costs their enables the time of the branch, so enable logic that was placed far from its gate is copied beside it before repair.
 
 clk_ring is built as its own tree and then gets delay cells at its root until its mean insertion delay is within 0.3 ns of clk_line's, for shift mode, in which clk_scan drives both trees.
 After the tree, the constraints are read again, so that the port delays count from the trees' mean arrival, and setup is repaired.
 
-The project's clock report on the routed design of run 33 gives these figures, without derates.
+The project's clock report on the routed design of run 40 gives these figures, with derates and with the routed wires at sign-off's capacitance (the nominal extraction times 1.12 at the slow corner and 0.88 at the fast), in sign-off run 5.
 
 .. list-table::
    :header-rows: 1
 
-   * - Figure (run 33, func mode)
+   * - Figure (run 40, func mode)
      - Slow corner
      - Fast corner
    * - clk_line insertion at the registers, least, mean and most
-     - 2.54, 2.64, 2.84 ns
-     - 1.10, 1.15, 1.26 ns
+     - 2.599, 2.704, 2.957 ns
+     - 1.060, 1.108, 1.220 ns
    * - clk_line skew over the registers
-     - 0.30 ns
-     - 0.16 ns
+     - 0.358 ns
+     - 0.160 ns
    * - clk_line skew with the SRAMs
-     - 0.58 ns
-     - 0.28 ns
+     - 0.557 ns
+     - 0.257 ns
    * - SRAM clock pins ahead of their interface registers, least, mean and most
-     - 0.36, 0.41, 0.45 ns
-     - 0.16, 0.18, 0.19 ns
+     - 0.25, 0.33, 0.38 ns
+     - 0.12, 0.15, 0.17 ns
    * - clk_ring mean insertion, and skew
-     - 2.63 ns, 0.01 ns
-     - 1.13 ns, 0.01 ns
+     - 2.673 ns, 0.015 ns
+     - 1.109 ns, 0.005 ns
    * - Port registers, worst distance from their clock's mean arrival
-     - 0.12 ns
-     - 0.04 ns
+     - 0.090 ns
+     - 0.034 ns
 
-The skew with the SRAMs is within 0.02 ns of its limit, and most of it is the advance.
-Sign-off reads a clock latency of 2.80 ns and 55 ps of clock slew at the typical corner (run 33).
+The skew with the SRAMs keeps 0.043 ns of its limit, and most of it is the advance; clk_line insertion keeps 0.043 ns of its 3.0 ns.
+Sign-off reads a clock latency of 2.78 ns and 54 ps of clock slew at the typical corner (sign-off run 5).
 
 Hold is repaired in func and shift at both corners.
 Each net into SRAM data, mask and address pins that misses 0.15 ns of hold after the tree gets one sg13g2_dlygate4sd3_1 in front of its macro pins in each channel, and repair pads what is left, with 0.08 ns in hand after the tree and 0.1 ns on the routed wires.
+On the routed wires, slew and load are then repaired once more with the flow's 25% margin on every extracted net, the changed nets are routed again and hold is repaired a second time, because the routed repair alone mends only what breaks a bare limit (runs/margins_and_rebuild.rst).
 Every hold cell is named hold_CAUSE_N after its cause, and ``build/flow/hold_cells.tsv`` lists it with its master, area and the scenes that needed it.
 
 .. list-table::
    :header-rows: 1
 
-   * - Cause (run 33)
+   * - Cause (run 40)
      - Cells
      - Area
      - Share of the cell area
    * - macro, into the SRAM inputs
-     - 1,104
-     - 16,074 um2
-     - 1.17%
+     - 1,201
+     - 17,583 um2
+     - 1.29%
    * - scan, into scan inputs and scan_out
-     - 353
-     - 4,024 um2
-     - 0.29%
+     - 360
+     - 4,017 um2
+     - 0.30%
    * - cross, between the ring and line trees
      - 4
      - 58 um2
      - under 0.01%
    * - other
-     - 283
-     - 3,604 um2
-     - 0.26%
+     - 244
+     - 3,005 um2
+     - 0.22%
 
-Together the hold cells take 23,760 um2, 1.74% of the cell area of run 33, against a budget of 2%.
-The macro cause holds the 700 delay cells put in front of the SRAM inputs after the tree and the cells that repair added behind them.
+Together the hold cells take 24,663 um2, 1.815% of the cell area of run 40 (sign-off run 5), against a budget of 2%.
+The macro cause holds the 824 delay cells put in front of the SRAM inputs after the tree in run 40 and the cells that repair added behind them.
 
 Power grid
 ----------

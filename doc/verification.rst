@@ -108,14 +108,14 @@ The sign-off command, coverage and mutants see TAPS 8 only.
 Coverage and mutants
 --------------------
 
-The sign-off command's coverage check passed on the sources with run saturate as a bench run (``--only design,bench,coverage,mutants``), at 100% of lines and 99.7% of branches. Coverage takes the extra bench too, so the figure should stand, and the whole sign-off runs recorded in runs/ give it.
+The sign-off command's coverage check passed with run saturate as an extra bench at 100% of lines and 99.7% of branches, in sign-off run 5 (runs/signoff_run5.rst). By the design's own bench alone, which is what a release run judges, the same run gave 99.8% of lines and 99.1% of branches.
 Run saturate reaches the carry of SAMPLES and the clamp of the block energies, which were unreached before, so one branch is left.
 
 .. code-block:: text
 
    rtl/hn_ring_node.sv:195  hn_ring_node  else  if (pending) begin
 
-Its mutant check passed in the same run, with 29 of 30 mutants caught over all modules and 19 of 20 in control logic.
+Its mutant check passed in the same run, with 29 of 30 mutants caught over all modules (96.7%) and 19 of 20 in control logic (95.0%).
 The table lists the four survivors that the earlier runs left.
 The first two are now caught by better tests, and the last two, which survived again here, change nothing that any port can show.
 
