@@ -139,3 +139,30 @@ in 118 s), the clock report (14 of 14 targets), the hold table and the electrica
 
 The clock report, the hold table and the electrical margin gave the figures of layout run 40 in
 runs/margins_and_rebuild.rst, to the last digit.
+
+CI from a clean clone
+---------------------
+
+``env HOME= bash .ci/run`` ran once, in one piece, in a fresh clone of commit 264b968 (the design
+files of d3889c2 with this record's first part), with build/ linked to an empty folder and no
+other job on the machine. It passed, with exit code 0 after 1,006 s (16.8 min) by its own timer,
+against the aim of 30 minutes. From the file times of its build folder:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - Minutes
+   * - packages, the model's tests, sign-off on the RTL and bench (mutants 313 s of it)
+     - 7.0
+   * - saturation bench and TAPS 4 bench
+     - 0.5
+   * - synthesis and layout to the GDS, and the flow gate
+     - 4.4
+   * - sign-off's early checks on the placed design
+     - 0.9
+   * - the project's checks with their bad cases, views included
+     - 4.0
+
+The CI of the landing of commit d3889c2 reported a pass in 1,745 s, under the aim but with less in
+hand; the difference was not examined. No part was cut.
