@@ -139,6 +139,7 @@ Known weaknesses
 * SAMPLES wrapping at 2^32 is not tested, because 2^32 accepted samples take 8.6 billion cycles at full rate, about twelve hours at the 200,000 cycles a second of the RTL simulation. The carry into its upper half is tested in sat_errors.
 * F_act and F_sh reach their clamp only at the single input that gives S = 2^19 (every residual -2048 in both parts for a whole 64-frame block), so the clamp is tested at 65,536 alone. No larger value can occur.
 * In the saturation cases every coefficient row is zero, so the rows' content is checked only trivially there.
+* At a release the sign-off command counts the design's own bench alone, without run saturate. The release 1.0 run gave 99.8% of lines and 99.1% of branches that way: the carry of SAMPLES (rtl/hn_regs.sv:255 and 256) and the clamp of the block energies (rtl/hn_stats.sv:85) are reached only by run saturate.
 * The saturate run does not go through the sign-off command's gate-level runs, which take only the bench of design.json. At the 11,500 line cycles a second that the errors run made there in sign-off run 4, its 3.3 million cycles would take about five minutes for each of eight starts.
 * The cases never reach the saturation paths of the normaliser or most of the 16 entries of its reciprocal table at the top level. The unit checks of the shadow array did, but they are not part of the repository.
 * TAPS 4 is run only by ``make bench-taps4``. Coverage, mutants and the gate-level runs see TAPS 8 alone, and TAPS 5 to 7 are not run.

@@ -430,3 +430,9 @@ Sign-off runs
      - +0.157 / +0.063
      - none
      - signoff_run5.rst
+   * - release 1.0
+     - run 40, rebuilt by ``make release`` in a clean clone of d433fa2
+     - PASS with the release bars, 30 passed
+     - +0.157 / +0.063
+     - none
+     - release_1_0.rst
