@@ -85,3 +85,59 @@ The last column names the test or run that covers each case. Every testbench run
      - medium
      - the interface states 16 fractional bits, guard bits at the bottom, the canceller takes bits 17:2, and the block saturates
      - interface document, Coefficient port; bench checks sign extension of every beat
+
+Release 1.1: swap hold
+----------------------
+
+The change that adds SWAP_HOLD was reviewed before its RTL was written, from the interface document and the change request alone, by a reviewer who had no part in either.
+The reviewer worked the six cases of the change request through the text and found the items below.
+Each fix is now in the interface document (Swaps, Swap hold, Registers and Conflicts), and the last column names what covers it.
+The bench of release 1.1 is the patched copy's (eco/README.rst), and its runs are those of sign-off run 6 (runs/signoff_run6.rst).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E1
+     - the text did not say whether the row going out holds one of the two buffer places, or when a place frees, so the row taken after a clear and STATUS swap busy could not be predicted
+     - high
+     - a row holds its place from the cycle after it is taken until its last beat is first offered, the row going out counts, and a row goes straight to the port only when no row is held and no hold stands; STATUS bit 2 counts the row going out
+     - bench run swap_hold, parts clear order and coef_ready low (rows taken, their order and sequence numbers, STATUS swap busy while one row waits)
+   * - E2
+     - a subband that wins again while its row waits under the hold could be dropped, sent twice or replaced, with different sequence numbers
+     - high
+     - a mark of a subband already marked leaves one mark; a mark of a subband whose row is held makes a new mark, so a second, newer row follows; every mark counts for the sequence number
+     - not covered by a directed test (listed under Known weaknesses in the verification document)
+   * - E3
+     - "start" meant the offer cycle in one sentence and the cycle before in another, so a first beat in the cycle after a setting write was both allowed and barred, and a CTRL write that only changed ADAPT_EN could have released a row
+     - medium
+     - a row starts in the cycle before its first beat is offered; while SWAP_HOLD is 1 no row starts; a write that leaves SWAP_HOLD at 1 changes nothing at the port
+     - bench run swap_hold, parts sweep (23 write timings around three row starts) and clear order (a CTRL write that keeps SWAP_HOLD at 1 starts nothing)
+   * - E4
+     - nothing bounded the first beat after a clear, and "back to back" between rows was not defined
+     - medium
+     - bounds after a clear: two cycles after the write cycle, the cycle after a going row's last beat is taken, or the later of 18 cycles after the block's last sample and two cycles after the write cycle; coef_valid stays high between two rows
+     - bench run swap_hold, parts sweep (offered two cycles after the clear) and coef_ready low (clear inside a block-end hold, first beat within 18 cycles); the existing check that a buffered row follows without a gap
+   * - E5
+     - the write cycle cannot be seen at any port, so single-cycle rules could not be checked from the text
+     - medium
+     - the interface gives the window in which the write cycle lies, and tests judge against it
+     - bench run swap_hold, which measures the write latency from its clears and judges every set against it (the bench's window is narrower than the interface's, see the verification document)
+   * - E6
+     - firmware cannot tell when a row that started before the hold has finished
+     - low
+     - the interface tells firmware to wait for ROWS_SENT, instead of a new status bit
+     - bench run swap_hold, part coef_ready low (ROWS_SENT leaves out the waiting row)
+   * - E7
+     - the sequence number can wrap while rows wait under a long hold
+     - low
+     - the interface states the wrap
+     - not covered (Known weaknesses)
+
+The reviewer also noted that the interface did not give TAPS as a number, and it now does.
+Of the cases that came out clean, a set while a row goes out, a line reset and a ring reset while SWAP_HOLD is set, STATUS swap busy and ROWS_SENT, swap_last and SWAP_HOLD at 0 throughout are checked in run swap_hold or in every run. A CTRL write during memory clearing and in test mode are checked only as in release 1.0, without SWAP_HOLD.

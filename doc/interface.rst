@@ -161,6 +161,7 @@ coef_valid falls only after a beat is taken with no further beat to offer.
 The canceller may hold coef_ready low for any time.
 
 A subband's coefficient row goes out as TAPS beats in tap order 0 to TAPS-1, back to back when coef_ready allows.
+TAPS is 8 in the released block. A build with TAPS 4 exists for testing only.
 Once the first beat of a row is offered, every beat of that row is sent, whatever happens to the subband's decisions later.
 Rows of different subbands never interleave.
 
@@ -203,17 +204,27 @@ Swaps
 
 At a subband's last sample of a block the block makes a decision for that subband (plan, Decision).
 A decision can mark the subband for a swap, or cancel it.
-A marked subband's row is taken from the row written back after that same sample, if the two-row buffer has room.
-Otherwise the subband stays marked and its row is taken after its next processed sample with room in the buffer, which is usually a frame later.
+A marked subband's row is taken in the cycle in which the row written back after that same sample arrives, if the two-row buffer has a free place.
+Otherwise the subband stays marked and its row is taken after its next processed sample with a free place, which is usually a frame later.
 The row sent is therefore always the subband's current coefficients at the time it is taken.
+
+The buffer has two places, and the row going out is one of them.
+A row holds its place from the cycle after it is taken until the cycle in which its last beat is first offered, so at most two rows are held at any time.
+A row taken while no other row is held and no hold stands goes straight to the port: its first beat is offered in the cycle after it is taken.
+
+A decision that marks a subband that is already marked leaves the one mark.
+A decision that marks a subband whose row is held, buffered or going out, makes a new mark, so a second row of that subband is taken later from a newer write-back.
+Every mark counts for the sequence number as below.
 
 A cancel (a loss or a retrain) clears the subband's mark and drops its buffered row if that row's first beat has not been offered yet.
 A row whose first beat has been offered is always completed.
 
-No row is started between the first sample of a block's last frame and the arrival of that frame's subband 63, nor while the input is locked in a block's last frame and subband 63 has not yet been accepted.
+A row starts in the cycle before its first beat is offered.
+No row starts between the first sample of a block's last frame and the arrival of that frame's subband 63, nor while the input is locked in a block's last frame and subband 63 has not yet been accepted.
 A row already started continues.
 When the input becomes unlocked, the hold ends.
 With coef_ready high and no earlier row buffered or still going out, the first beat after a block end is offered at most 18 cycles after the cycle in which the block's last sample was on the port.
+When a row is held and may start while another row is going out, its first beat is offered in the cycle after the other row's last beat is taken, so coef_valid stays high between the two rows.
 
 The sequence number counts the block ends at which one or more subbands were marked.
 It goes up by one, modulo 256, at the first mark of each block end. Rows taken for earlier samples carry the old number, and the marked subband's row and all later rows carry the new one.
@@ -221,7 +232,49 @@ Every row carries the sequence number current when it was taken into the buffer.
 The first swap after reset has sequence number 1.
 
 When a block ends while an earlier swap is still going out, the new marks join the remaining ones, and the rows go out in the order in which they are taken.
-With coef_ready low across several block ends, marks keep collecting, a loss or retrain cancels as above, and the two buffered rows wait.
+With coef_ready low across several block ends, marks keep collecting, a loss or retrain cancels as above, and the two held rows wait.
+
+Swap hold (from release 1.1)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+From release 1.1, CTRL bit 1 (SWAP_HOLD) lets the canceller's firmware stop coefficient swaps while it recalibrates, without losing decisions.
+Release 1.0 has no such bit: there CTRL bit 1 reads 0 and ignores writes, and ID tells the two releases apart.
+
+A write to CTRL is carried out in one clk_line cycle, the write cycle, and the new SWAP_HOLD value holds from the cycle after it.
+No port shows the write cycle.
+For a write answered with status 0x00 it lies after the clk_ring edge that samples the request's last byte and before the edge on which the response's status byte leaves ring_out, and tests judge the rules below against that window.
+
+While SWAP_HOLD is 1, no row starts.
+After a write that changes SWAP_HOLD from 0 to 1, a first beat can therefore be offered at the latest in the cycle after the write cycle, and that row is completed.
+A write that leaves SWAP_HOLD at 1, for example one that only changes ADAPT_EN, changes nothing at the port.
+Everything else goes on as under the block-end hold:
+
+* Decisions are made, and marks collect.
+* Rows are taken from the coefficient write-back while a place is free, each with the sequence number current when it is taken. No row goes straight to the port.
+* A loss or retrain clears the subband's mark and drops its buffered row, which has not started.
+* A row that started before SWAP_HOLD took hold is completed, beat by beat as coef_ready allows, whatever happens to its subband's decisions.
+* STATUS bit 2 (swap busy) stays 1 while a row is held or a subband is marked, and ROWS_SENT counts only rows completed at the port.
+* The input, the adaptation and the counters are not affected, and the block still takes one sample every two cycles.
+
+A row that started before the hold can still be going out after the write's response, for as long as coef_ready stays low.
+Firmware that needs a quiet port sees that row end when ROWS_SENT goes up.
+
+When SWAP_HOLD is cleared, rows may start again from the cycle after the write cycle.
+With coef_ready high, a row held, no row going out and no block-end hold standing, the first held row's first beat is offered two cycles after the write cycle.
+With a row going out, it is offered in the cycle after that row's last beat is taken.
+With the block-end hold standing, it is offered at most 18 cycles after the block's last sample or two cycles after the write cycle, whichever is later.
+The held rows go out in the order in which they were taken, each with the sequence number it was taken with.
+Marks whose rows were not taken because the buffer was full stay marked, and their rows are taken as above, after the subband's next processed sample with a free place, with the sequence number current then.
+swap_last keeps its meaning: it is 0 on the last beat of a row while another row is held or a subband marked.
+
+The sequence number keeps counting while SWAP_HOLD is 1, so after 256 block ends with marks a new row can carry the same number as an older row still buffered.
+
+The 18-cycle bound on the first beat after a block end holds when SWAP_HOLD is 0 from the cycle of the block's last sample until the row starts.
+With SWAP_HOLD at 0 throughout, the block behaves as release 1.0, with the same throughput and the same swap latency.
+
+SWAP_HOLD takes its reset value 0 with the other registers: while rst_line_n is low and during memory clearing, marks, held rows and the row being sent are cleared as under Resets, and swaps start again with SWAP_HOLD at 0 after it.
+A ring reset does not change SWAP_HOLD.
+Since ADAPT_EN shares the register, a write to CTRL sets both bits, so firmware that changes one keeps the other's value.
 
 Register ring
 -------------
@@ -302,13 +355,13 @@ All registers are in the clk_line domain and take their reset values while rst_l
    * - 0x0000
      - ID
      - RO
-     - 0x484E0001
+     - 0x484E0001 in release 1.0, 0x484E0002 from release 1.1
      - block identifier and version
    * - 0x0004
      - CTRL
      - RW
      - 0x00000001
-     - bit 0 ADAPT_EN: shadow coefficients adapt
+     - bit 0 ADAPT_EN: shadow coefficients adapt; bit 1 SWAP_HOLD (from release 1.1): no new row starts at the coefficient port (Swaps, Swap hold)
    * - 0x0008
      - BLOCK_FRAMES
      - RW
@@ -328,7 +381,7 @@ All registers are in the clk_line domain and take their reset values while rst_l
      - STATUS
      - RO
      - 0
-     - bit 0 ready (memory clearing done), bit 1 locked, bit 2 swap busy (a row buffered or a subband marked)
+     - bit 0 ready (memory clearing done), bit 1 locked, bit 2 swap busy (a row held in the buffer, including one going out, or a subband marked)
    * - 0x0018
      - SAMPLES
      - RO
@@ -438,3 +491,15 @@ Conflicts
      - as described under Resets
    * - two ring requests to this node within one access
      - the second is answered busy
+   * - SWAP_HOLD set by a write carried out in the cycle in which a row would start (from release 1.1)
+     - the row starts: its first beat is offered in the cycle after the write cycle, and it is completed; no further row starts while SWAP_HOLD is 1
+   * - SWAP_HOLD set while a row is going out (from release 1.1)
+     - the row is completed; the next buffered row waits
+   * - SWAP_HOLD cleared while two rows are buffered and further subbands are marked (from release 1.1)
+     - the two rows go out in the order taken, back to back as coef_ready allows, with the sequence numbers they were taken with; the other marks' rows are taken after their subbands' next processed samples with room, with the sequence number current then
+   * - SWAP_HOLD set with coef_ready low across block ends (from release 1.1)
+     - as for coef_ready low alone: marks collect, losses and retrains cancel marks and rows not yet started, the two buffered rows wait; a beat already offered waits for coef_ready and its row is completed; after clearing, rows start only when both holds allow
+   * - a write to SWAP_HOLD carried out in the cycle of a block's last sample, or during the block-end hold (from release 1.1)
+     - each hold applies on its own, and a row starts only in a cycle where neither stands; the 18-cycle bound applies only if SWAP_HOLD is 0 from the block's last sample until the first beat
+   * - rst_line_n while SWAP_HOLD is 1 (from release 1.1)
+     - as under Resets: SWAP_HOLD, marks, buffered rows and the row being sent are cleared, and after memory clearing swaps start with SWAP_HOLD at 0
