@@ -168,3 +168,4 @@ clean-flow:
 
 include flow/views.mk
 include ci.mk
+include eco.mk

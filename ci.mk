@@ -7,9 +7,9 @@ SIGNOFF_OUT ?= build/signoff/hearnet
 # --record renews runs/signoff.csv, --release applies the release bars
 SIGNOFF_FLAGS ?=
 
-.PHONY: ci ci-model ci-bench ci-flow ci-early ci-checks flow-checks flow-gate flow-gate-bad signoff release
+.PHONY: ci ci-eco ci-model ci-bench ci-flow ci-early ci-checks flow-checks flow-gate flow-gate-bad signoff release
 
-ci: ci-model ci-bench ci-flow ci-early ci-checks
+ci: ci-model ci-bench ci-flow ci-early ci-checks ci-eco
 
 # Model and generated cases
 ci-model:
@@ -20,6 +20,11 @@ ci-model:
 ci-bench:
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --only lock,design,bench,coverage,mutants --out build/signoff_ci
 	$(MAKE) bench-saturate bench-taps4
+
+# Release 1.1: the patched copy's bench and the ECO's layout
+ci-eco:
+	$(MAKE) eco-bench
+	$(MAKE) eco-gds
 
 # Layout at full size through detailed routing, held to the pending list
 ci-flow:
@@ -46,12 +51,14 @@ ci-early: $(FLOW_OUT)/4_place.odb
 # Project checks
 ci-checks: check-floorplan outline-check outline-check-bad floorplan-fit-bad views-check views-check-bad scan-check scan-check-bad xcheck xcheck-bad equiv equiv-bad clock-report hold-table hold-table-bad electrical-margin electrical-margin-bad
 
-# Everything from a clean checkout to GDS, then the whole sign-off, the project's checks and the views
+# Everything from a clean checkout to GDS, then the whole sign-off, the project's checks and the
+# views, for release 1.0 and then for the ECO of release 1.1 on it
 signoff:
 	$(MAKE) flow FLOW_LAST=gds
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)
 	$(MAKE) ci-checks
 	$(MAKE) views-summary VIEWS_SIGNOFF_REPORT=$(SIGNOFF_OUT)/report.json
+	$(MAKE) eco-signoff
 
 release:
-	$(MAKE) signoff SIGNOFF_FLAGS=--release SIGNOFF_OUT=build/signoff/release
+	$(MAKE) signoff SIGNOFF_FLAGS=--release SIGNOFF_OUT=build/signoff/release ECO_SIGNOFF_OUT=build/signoff/release_eco
