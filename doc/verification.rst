@@ -35,13 +35,49 @@ Testbench runs
      - R3 and S5: rst_ring_n alone during a write and a read after an odd number of accesses
    * - scan_mode
      - test mode: both trees on clk_scan, reset bypass, ring forwarding
+   * - swap_hold
+     - CTRL bit 1 (SWAP_HOLD), release 1.1 only, described below
    * - saturate
      - INPUT_ERRORS, ROWS_SENT and RETRAINS driven past 0xFFFF through the ports, and the block energies F_act and F_sh at their clamp (see below)
 
 The first eleven runs are the bench of design.json, which the sign-off command runs in Verilator on the RTL and on both netlists, and ``make sim`` runs them in the four-state simulator.
+Release 1.1's patched copy (``make eco``, see eco/README.rst) adds run swap_hold as the twelfth run of its own design description, and its bench changes the expected ID and CTRL values of the other runs.
 Run saturate plays 3.3 million line cycles, about five minutes for each start at gate level, so it stands in the sign-off configuration as a bench of its own ([[extra_bench]]).
 The sign-off command's coverage and mutants take it, its bench check and its gate-level runs do not, and ``make bench-saturate`` judges it in CI by the pass rule of ``make bench``.
 Each check was seen to fail once on a bad input (a flipped row, a wrong summary figure, a flipped statistics word, a removed mark, a missing file).
+
+Swap hold
+---------
+
+Run swap_hold plays case swap_hold several times, each from a line reset, and makes its SWAP_HOLD writes through the ring while the case runs.
+The scoreboard follows SWAP_HOLD from these writes in every run and fails a row whose first beat is offered while SWAP_HOLD surely stood.
+The bench cannot see the cycle in which a ring write is carried out, so it takes a window after the ring edge that takes the write's last byte.
+The clears in the run are carried out 10 or 11 line cycles after that edge, and the bench allows 9 to 12.
+This is narrower than the interface document promises (up to the edge on which the response's status byte leaves), because a row started one cycle too late must still be seen.
+A change to the ring node's crossing must therefore be measured again, from the latency that the run prints.
+The swap latency bound is judged only at block ends where SWAP_HOLD was surely 0 from the block's last sample to the first beat.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - Checks
+   * - registers
+     - ID 0x484E0002, CTRL reset value 1, both CTRL bits written and read back, and SWAP_HOLD unchanged by writes to the other registers, to read-only and unmapped addresses, by a read that carries data, and by packets for other nodes
+   * - reference
+     - two plays without SWAP_HOLD give the cycles of the direct row (subband 63 alone, 17 cycles after the block's last sample) and of the first buffered row (4 cycles); the second play carries out a SNAP_CTRL write with bit 1 high and a CTRL write with bit 1 low close to both rows, which must not move them
+   * - sweep
+     - 23 plays with SWAP_HOLD set by writes whose last byte lands from about 16 cycles before to about 10 cycles after each row's cycle, and cleared after it; a row starts exactly in its cycle and is completed, or waits for the clear and is then offered two cycles after the clear's write cycle, with the buffered rows back to back; every outcome must agree with the write latency that the clears show, and each row must be seen both started and held
+   * - clear order
+     - SWAP_HOLD set inside a block-end hold; at the block end two rows are taken and two marks wait, and at the next three marks are added and one cancelled; with the input stopped, STATUS swap busy is 1 and ROWS_SENT counts only completed rows, a CTRL write that keeps SWAP_HOLD at 1 starts nothing, a ring reset leaves CTRL at 3, and the access in the first ring cycle after a second ring reset clears SWAP_HOLD; the two taken rows then go out back to back with sequence 2 and swap_last 0, and nothing follows until the input goes on, when the waiting marks follow in subband order with sequence 3
+   * - coef_ready low
+     - coef_ready low across three block ends; the first buffered row's first beat waits while SWAP_HOLD is set, ROWS_SENT leaves it out and STATUS swap busy is 1; losses and the retrain cancel marked and buffered rows, and the waiting row is completed alone; SWAP_HOLD cleared inside a later block-end hold lets rows start only after that block's last sample, within 18 cycles of it
+   * - line reset
+     - a line reset with SWAP_HOLD set and rows waiting; CTRL reads 1 in the first ring cycle after ready, and a replay of the case swaps as in release 1.0; after a second line reset a CTRL write of 3 in that cycle reads back
+   * - every other run
+     - with SWAP_HOLD 0 the block behaves as release 1.0; run ring writes CTRL 0xFFFFFFFF and 0xFFFFFFFE and reads 3 and 2
+
+On release 1.0 the run fails on ID, on CTRL bit 1, which reads 0, and on rows that start while SWAP_HOLD should stand.
 
 Counters that hold at 0xFFFF
 ----------------------------
@@ -89,7 +125,7 @@ In these cases the shadow never adapts (the reference is zero, or the received s
 
 The cycle counts leave out the ring accesses.
 The run times were taken with each case alone in the build of ``make bench``, twice, with other jobs on the machine.
-The whole run takes about 18 s there and 12.5 s in the sign-off command's own build, against the 40 s that design.json allows each run, and the other eleven runs take about 2.5 s together in ``make bench``.
+The whole run takes about 18 s there and 12.5 s in the sign-off command's own build, against the 40 s that design.json allows each run, and the eleven runs of design.json take about 2.5 s together in ``make bench`` (about 3 s for the twelve of release 1.1).
 In the four-state simulator run saturate passed in 57 s, its compilation included.
 The relock guard sets the pace of sat_errors: every error unlocks the input, and the next block start must come 32 cycles after the last accepted sample, so 65,537 errors need 2.1 million cycles.
 Each case was seen to fail with the hold removed from its counter or from the clamp in the RTL.
@@ -145,4 +181,7 @@ Known weaknesses
 * TAPS 4 is run only by ``make bench-taps4``. Coverage, mutants and the gate-level runs see TAPS 8 alone, and TAPS 5 to 7 are not run.
 * ROWS_SENT and STATUS bit 2 depend on coef_ready timing and are checked only where the testbench can predict them.
 * The race of design review item S5 (a reset clearing a synchroniser and its edge-detect register at different times) cannot be shown in RTL simulation. The structure that prevents it is checked by the sign-off command's crossing check only as far as that check reads reset crossings.
+* The cycle in which a ring write is carried out cannot be seen at the ports. Run swap_hold takes it from the SWAP_HOLD clears (10 or 11 line cycles after the ring edge of the last byte) and judges every set against that, so a SWAP_HOLD that acted one cycle late on both set and clear would look like a slower crossing.
+* No directed test marks a subband again while its row is held (interface, Swaps), which release 1.0's coef_ready tests reach only by chance.
+* SWAP_HOLD is never held across more than two block ends with marks, so the sequence number does not wrap while rows wait, and a buffered row's sequence number is not checked against a wrap.
 * A mutant that held a reset synchroniser's bypass select low would delay the test-mode release by two edges, which the interface does not specify, so no test could catch it.
