@@ -537,7 +537,10 @@ def main():
                 counter[0] += 1
                 net_for[nets[0]] = f"{args.prefix}net_{counter[0]}"
 
-    def need(net):
+    # Cones copied for a pin go down to registers, ports and macros. A signature cut there could
+    # stand for a net that differs only where a wide decode is true, which random values seldom
+    # reach (release 1.1's first ECO cut ack_rdata[0] so, and both equivalence checks failed).
+    def need(net, cut=True):
         if net in net_for:
             return net_for[net]
         cell, pin, index = new.drivers[net]
@@ -555,7 +558,7 @@ def main():
             net_for[net] = target
             return target
         word = new_value.get(net)
-        if word in by_word:
+        if cut and word in by_word:
             net_for[net] = by_word[word]
             return net_for[net]
         pins = new.cells[cell][1]
@@ -566,7 +569,7 @@ def main():
         for input_pin, nets in pins.items():
             if outputs.get(master, {}).get(input_pin) == "output":
                 continue
-            connections[input_pin] = need(nets[0]) if nets[0] else "sg13g2_tielo"
+            connections[input_pin] = need(nets[0], cut) if nets[0] else "sg13g2_tielo"
         out_pin = [p for p in pins if outputs.get(master, {}).get(p) == "output"][0]
         new_cells.append((f"{args.prefix}cell_{len(new_cells) + 1}", master, out_pin, name, connections, cell))
         return name
@@ -590,7 +593,7 @@ def main():
     for cell, pin, index, net in found:
         if cell == "":
             raise SystemExit(f"output port {pin} differs, which the edits do not handle")
-        rewires.append((cell, pin, index, need(net) if net else "sg13g2_tielo"))
+        rewires.append((cell, pin, index, need(net, cut=False) if net else "sg13g2_tielo"))
     register_edits = []
     for cell in added_registers:
         master, pins = new.cells[cell]
@@ -600,7 +603,7 @@ def main():
             if outputs.get(master, {}).get(pin) == "output":
                 out_net[pin] = net_for[nets[0]]
             else:
-                connections[pin] = need(nets[0]) if nets[0] else "sg13g2_tielo"
+                connections[pin] = need(nets[0], cut=False) if nets[0] else "sg13g2_tielo"
         register_edits.append((cell, master, connections, out_net))
 
     # Places: each new cell at the mean of the layout cells it connects to

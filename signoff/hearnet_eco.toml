@@ -90,9 +90,9 @@ plusargs = ["+test=saturate +cases=build/eco/src/tests/cases"]
 
 # ECO
 # Release 1.0's routed database is the start. The gates that the ECO leaves without load are
-# removed (build/eco/flow/eco_removed.txt lists them): the old cones of ack_rdata bits 0 and 1
-# and of the swap engine's hold register, which take new cones, and the synthesis buffers in
-# front of scan_out that scan stitching had already left without load. The new SWAP_HOLD flop
+# removed (build/eco/flow/eco_removed.txt lists them): parts of the old cones of ack_rdata bits
+# 0 and 1 and of the swap engine's hold register, which take new cones, and the synthesis
+# buffers in front of scan_out that scan stitching had already left without load. The new SWAP_HOLD flop
 # is a new sink of the clk_line tree.
 [frozen]
 start = "build/flow/7_route.def"
@@ -102,6 +102,12 @@ except = [
     "_056689_",
     "_056690_",
     "_056691_",
+    "_056692_",
+    "_056693_",
+    "_056694_",
+    "_056937_",
+    "_056938_",
+    "_056939_",
     "_056940_",
     "_056941_",
     "_056942_",
@@ -140,16 +146,18 @@ except = [
 ]
 reason = "removed: gates without load after the ECO's edits; added: the SWAP_HOLD register, a clock sink"
 
-# Targets of the ECO, from the edits: one gate at the patch point, 67 cells of new cones and the
-# SWAP_HOLD flop, repair and hold cells up to as many again, and the fillers that close the rows
-# around them; the removed gates are the 38 that the sweep finds, with room for a few more.
+# Targets of the ECO, from its edits (build/eco/edits.txt): one gate at the patch point, 127
+# cells of the new cones of ack_rdata bits 0 and 1 and the hold register, and the SWAP_HOLD flop.
+# Repair and hold cells may add half as many again, and each new cell can split up to three
+# fillers, so at most five times the edits are added. The sweep removes what loses its loads,
+# at most the old cones of the three rewired pins, about 100 cells.
 [[goal]]
 figure = "cells_added"
-max = 400
+max = 650
 
 [[goal]]
 figure = "cells_removed"
-max = 60
+max = 100
 
 [[goal]]
 figure = "cells_resized"
