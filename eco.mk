@@ -38,6 +38,7 @@ $(ECO_DESIGN): $(ECO_DIR)/src.sum
 	@python3 eco/design_json.py $(ECO_SRC) > $@
 
 # Synthesis of the patched copy
+ifneq ($(NETLIST),$(ECO_NETLIST))
 $(ECO_SYNTH_DIR)/synth.sum: $(ECO_DESIGN) FORCE
 	$(call stamp,$(ECO_RTL) $(SYNTH_SCRIPT) $(SDC_FUNC) tools/tools.mk)
 
@@ -46,6 +47,7 @@ $(ECO_NETLIST): $(ECO_SYNTH_DIR)/synth.sum
 	@SYNTH_TOP=hearnet SYNTH_FILES="$(ECO_RTL)" SYNTH_SDC=$(SDC_FUNC) SYNTH_OUT=$(ECO_SYNTH_DIR) \
 		SYNTH_LIBS="$(SLOW_LIBS)" SYNTH_THREADS=8 $(SYNTH_RUN) > $(ECO_SYNTH_DIR)/synth.log 2>&1 \
 		|| { tail -40 $(ECO_SYNTH_DIR)/synth.log; exit 1; }
+endif
 
 # Edits
 # The start's netlist is written from its routed database, and the edits carry the changed
@@ -66,6 +68,8 @@ $(ECO_DIR)/edits.tcl: $(ECO_NETLIST) $(ECO_DIR)/start.v flow/eco_cones.py $(FLOW
 	@cat $(ECO_DIR)/edits.log
 
 # ECO stage on the routed database
+# The checks below run with FLOW_OUT set to the ECO's folder, where the flow's own rules stand.
+ifneq ($(FLOW_OUT),$(ECO_FLOW))
 $(ECO_FLOW)/7_route.sum: $(ECO_DIR)/edits.tcl FORCE
 	$(call stamp,$(ECO_DIR)/edits.tcl $(ECO_DIR)/scan_chains.txt $(FLOW_OUT)/7_route.odb $(FLOW_OUT)/hold_cells.tsv flow/eco.tcl flow/hold.tcl $(ECO_TOOL_TCL) $(LAYOUT_COMMON) $(SDC_FUNC) $(SDC_SHIFT),$(ROUTE_SETTINGS) PLACE_DENSITY)
 
@@ -80,11 +84,12 @@ $(ECO_FLOW)/hearnet.gds: $(ECO_FLOW)/7_route.odb flow/gds.py
 	@$(GDS_RUN) -r flow/gds.py -rd design=$(ECO_FLOW)/7_route.def -rd out=$@ -rd platform=$(PLATFORM_DIR) \
 		-rd lefs="$(TECH_LEF) $(CELL_LEF) $(MACRO_LEFS)" -rd gds="$(GDS_FILES)" > $(ECO_FLOW)/gds.log 2>&1 \
 		|| { tail -20 $(ECO_FLOW)/gds.log; rm -f $@; exit 1; }
+endif
 
 # Checks of the ECO
 # The project's checks run on the ECO database with folders of their own.
 ECO_CHECK_VARS = FLOW_OUT=$(ECO_FLOW) NETLIST=$(ECO_NETLIST) RTL="$(ECO_RTL)" CHECK_DIR=$(ECO_DIR)/checks \
-	EQ_DIR=$(ECO_DIR)/eq CLK_DIR=$(ECO_DIR)/clk MARGIN_DIR=$(ECO_DIR)/margin VIEWS_DIR=$(ECO_DIR)/views \
+	EQ_DIR=$(ECO_DIR)/eq CLK_DIR=$(ECO_DIR)/clk MARGIN_DIR=$(ECO_DIR)/margin VIEWS_DIR=$(ECO_DIR)/views VIEWS_LAYOUT_RUN=41 \
 	VIEWS_SIGNOFF_REPORT=$(ECO_SIGNOFF_OUT)/report.json VIEWS_HOLD_TABLE=$(ECO_DIR)/clk/hold/hold_table.txt
 
 eco-bench: $(ECO_DESIGN)
