@@ -14,7 +14,7 @@ ECO_SIGNOFF_OUT ?= build/signoff/hearnet_eco
 ECO_COPIED := design.json rtl tb model tests/cases tests/test_model.py
 export ECO_TOOL_TCL := tools/eco_layout.tcl
 
-.PHONY: eco eco-synth eco-route eco-gds eco-bench eco-checks eco-signoff eco-views
+.PHONY: eco eco-synth eco-route eco-gds eco-bench eco-checks eco-signoff eco-views eco-pictures
 
 eco: $(ECO_DESIGN)
 eco-synth: $(ECO_NETLIST)
@@ -106,3 +106,9 @@ eco-signoff: $(ECO_FLOW)/hearnet.gds
 	$(SIGNOFF) run $(ECO_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(ECO_SIGNOFF_OUT)
 	$(MAKE) eco-checks
 	$(MAKE) views-summary $(ECO_CHECK_VARS)
+
+# Pictures of the ECO
+eco-pictures: $(ECO_FLOW)/hearnet.gds
+	@PICTURE_DEF=$(ECO_FLOW)/7_route.def PICTURE_PNG=$$PWD/$(ECO_FLOW)/7_route PICTURE_WIDTH=700 \
+		$(PICTURE_RUN) flow/eco_picture.tcl > $(ECO_FLOW)/picture.log 2>&1 || { tail -20 $(ECO_FLOW)/picture.log; exit 1; }
+	@grep "new cells within" $(ECO_FLOW)/picture.log
