@@ -378,11 +378,26 @@ enable in place of a clock gate.
      - 0
      - 2,150,761
      - margins_and_rebuild.rst
+   * - 41 release 1.1 ECO on the routed database of run 40 (make eco-route)
+     - eco
+     - +0.13 / - / +0.45
+     - 0.00 / - / 0.00
+     - +0.10
+     - 2 edges (incremental)
+     - 0
+     - 2,153,987
+     - signoff_run6.rst
+
+Run 41 is not a run of the flow: it edits run 40's routed database and places and routes only what
+the edits touch, so it has no global route of its own before a clock tree. Its overflow is that of
+the incremental global route, and its first slack is on placement estimates after the new cells
+were placed.
 
 The pictures of run 11 are ``runs/img/floorplan_grid.png`` (the spine and the power grid) and
 ``runs/img/placement.png`` (the placed cells without the grid). Those of run 33 are
 ``runs/img/placement_run33.png`` and ``runs/img/route_run33.png``, and that of run 40 is
-``runs/img/route_run40.png``.
+``runs/img/route_run40.png``. Run 41's are ``runs/img/route_run41_eco.png`` and, for the area of
+its new cells, ``runs/img/route_run41_eco_new_cells.png`` (``make eco-pictures``).
 
 The scripts of run 33 were run once more (run 34) after a change that only adds labels to the hold
 list, and gave a byte-identical DEF. The sign-off checks of layout and timing in
@@ -436,3 +451,9 @@ Sign-off runs
      - +0.157 / +0.063
      - none
      - release_1_0.rst
+   * - 6
+     - run 40 and its ECO, run 41, rebuilt by ``make signoff`` in a clean clone of 2c8f11e
+     - PASS for both: 29 passed (release 1.0), 30 passed (release 1.1, frozen included)
+     - +0.157 / +0.063 for both
+     - none
+     - signoff_run6.rst

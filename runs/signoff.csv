@@ -14,3 +14,18 @@ hearnet,setup_slack_ns,0.156649
 hearnet,synth_cells,64674
 hearnet,timed_endpoints,44066
 hearnet,wire_length_um,5.78166e+06
+hearnet_eco,bench_cycles_per_sample,2
+hearnet_eco,bench_swap_latency_cycles,4
+hearnet_eco,cell_area_um2,1.36176e+06
+hearnet_eco,core_area_um2,3.44955e+06
+hearnet_eco,die_area_um2,3.50664e+06
+hearnet_eco,excepted_endpoints,216
+hearnet_eco,exceptions,14
+hearnet_eco,hold_slack_ns,0.062879
+hearnet_eco,max_delays_ns,6
+hearnet_eco,period_ns,6.51
+hearnet_eco,power_mw,200.208
+hearnet_eco,setup_slack_ns,0.157187
+hearnet_eco,synth_cells,64930
+hearnet_eco,timed_endpoints,44072
+hearnet_eco,wire_length_um,5.79449e+06
