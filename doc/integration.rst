@@ -261,3 +261,54 @@ In functional use the chip must tie off these ports:
      - low, as it is used only with test_mode high
    * - scan_out[7:0]
      - may stay unconnected
+
+Release 1.1
+-----------
+
+Release 1.1 is release 1.0's routed database with a functional ECO (layout run 41), and ``make eco-views`` builds its views into build/eco/views/ the same way.
+Sign-off run 6 built both releases from a clean clone, and every figure in this section comes from its views' summaries.
+The views check passed on release 1.1's views (12 of 12).
+
+Nothing changes at the ports or the pins.
+The sign-off command's frozen check found the ports, the pin shapes, their order along each edge and the outline unchanged, and the LEF abstract is byte for byte release 1.0's.
+The clock trees kept their cells and places and gained one sink, the SWAP_HOLD flop.
+The chip sees the change only through the registers: ID reads 0x484E0002, and CTRL bit 1 is SWAP_HOLD (interface, Swap hold).
+
+The insertion delays and port timing moved by at most 0.06 ns:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.0
+     - Release 1.1
+   * - clk_line insertion, mean over its registers, func slow (ns)
+     - 2.574
+     - 2.575
+   * - clk_ring insertion, mean over its registers, func slow and fast (ns)
+     - 2.546 and 1.056
+     - 2.546 and 1.056
+   * - clk_scan insertion, mean over its registers, shift slow and fast (ns)
+     - 2.724 and 1.101
+     - 2.724 and 1.101
+   * - sb_* inputs, latest arrival, func slow (ns, budget 2.60)
+     - 5.25
+     - 5.24
+   * - coef_ready, latest arrival, func slow (ns, budget 3.40)
+     - 4.26
+     - 4.20
+   * - coef_* outputs, latest, func slow (ns, budget 3.11)
+     - 1.92
+     - 1.92
+   * - coef_* outputs, earliest change, func slow (ns)
+     - 0.47
+     - 0.49
+   * - IR drop (mV)
+     - 14.852
+     - 14.858
+   * - hold-fix cells, share of standard-cell area
+     - 1.815%
+     - 1.827%
+
+The ring ports' SDC takes a register at the mean insertion as its reference pin, which is now u_ring_node.out_word[19] instead of out_word[11], at the same 2.546 ns, and shift mode's is u_shadow.window_5[137] instead of window_5[77].
+The Liberty models, the netlist and the SPEF change with the ECO's cells, so the chip must take all of release 1.1's views together.
