@@ -146,8 +146,19 @@ ack_rdata[0]: one cut stood for a net that differs only where a wide address dec
 the random values never reached. Copied cones now go down to registers and ports, and only the
 patch point relies on signatures, with the equivalence checks as the proof.
 
+Continuous integration
+----------------------
+
+``env HOME= bash .ci/run`` in a fresh clone of commit 57e5098 (the design files of 2c8f11e, with the
+ECO's pictures target) ended with exit code 0 after 1,566 s by its own timer, against the 30-minute
+aim, with the ECO's bench (lock, design, bench, coverage and mutants of signoff/hearnet_eco.toml,
+and the patched model's 126 tests) and the ECO's layout to its GDS included. Its ECO DEF had the
+checksum above (69c507df...).
+
 Not run or left open
 --------------------
+
+* ``make release`` was not run on either configuration after the ECO was added.
 
 * The hold and clock figures above are at the slow and fast corners only; no typical views exist.
 * Metal density was not checked, and the SRAMs stay black boxes to DRC and LVS, as in release 1.0.
