@@ -70,13 +70,13 @@ $(ECO_DIR)/edits.tcl: $(ECO_NETLIST) $(ECO_DIR)/start.v flow/eco_cones.py $(FLOW
 # ECO stage on the routed database
 # The checks below run with FLOW_OUT set to the ECO's folder, where the flow's own rules stand.
 ifneq ($(FLOW_OUT),$(ECO_FLOW))
-$(ECO_FLOW)/7_route.sum: $(ECO_DIR)/edits.tcl FORCE
-	$(call stamp,$(ECO_DIR)/edits.tcl $(ECO_DIR)/scan_chains.txt $(FLOW_OUT)/7_route.odb $(FLOW_OUT)/hold_cells.tsv flow/eco.tcl flow/hold.tcl $(ECO_TOOL_TCL) $(LAYOUT_COMMON) $(SDC_FUNC) $(SDC_SHIFT),$(ROUTE_SETTINGS) PLACE_DENSITY)
+$(ECO_FLOW)/7_route.sum: $(ECO_DIR)/edits.tcl $(FLOW_OUT)/7_route_hold_cells.tsv FORCE
+	$(call stamp,$(ECO_DIR)/edits.tcl $(ECO_DIR)/scan_chains.txt $(FLOW_OUT)/7_route.odb $(FLOW_OUT)/7_route_hold_cells.tsv flow/eco.tcl flow/hold.tcl $(ECO_TOOL_TCL) $(LAYOUT_COMMON) $(SDC_FUNC) $(SDC_SHIFT),$(ROUTE_SETTINGS) PLACE_DENSITY)
 
-$(ECO_FLOW)/7_route.odb: $(ECO_FLOW)/7_route.sum
+$(ECO_FLOW)/7_route.odb $(ECO_FLOW)/7_route_hold_cells.tsv &: $(ECO_FLOW)/7_route.sum
 	@echo "layout stage ECO"
-	@cp $(FLOW_OUT)/hold_cells.tsv $(FLOW_OUT)/floorplan.json $(ECO_DIR)/scan_chains.txt $(ECO_FLOW)/
-	@FLOW_OUT=$(ECO_FLOW) ECO_START=$(FLOW_OUT)/7_route.odb ECO_EDITS=$(ECO_DIR)/edits.tcl \
+	@cp $(FLOW_OUT)/floorplan.json $(ECO_DIR)/scan_chains.txt $(ECO_FLOW)/
+	@FLOW_OUT=$(ECO_FLOW) ECO_START=$(FLOW_OUT)/7_route.odb ECO_HOLD_LIST=$(FLOW_OUT)/7_route_hold_cells.tsv ECO_EDITS=$(ECO_DIR)/edits.tcl \
 		$(LAYOUT_RUN) flow/eco.tcl > $(ECO_FLOW)/7_route.log 2>&1 || { tail -40 $(ECO_FLOW)/7_route.log; exit 1; }
 
 $(ECO_FLOW)/hearnet.gds: $(ECO_FLOW)/7_route.odb flow/gds.py

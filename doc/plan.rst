@@ -572,7 +572,9 @@ Sign-off reads a clock latency of 2.78 ns and 54 ps of clock slew at the typical
 Hold is repaired in func and shift at both corners.
 Each net into SRAM data, mask and address pins that misses 0.15 ns of hold after the tree gets one sg13g2_dlygate4sd3_1 in front of its macro pins in each channel, and repair pads what is left, with 0.08 ns in hand after the tree and 0.1 ns on the routed wires.
 On the routed wires, slew and load are then repaired once more with the flow's 25% margin on every extracted net, the changed nets are routed again and hold is repaired a second time, because the routed repair alone mends only what breaks a bare limit (runs/margins_and_rebuild.rst).
-Every hold cell is named hold_CAUSE_N after its cause, and ``build/flow/hold_cells.tsv`` lists it with its master, area and the scenes that needed it.
+Every hold cell is named hold_CAUSE_N after its cause.
+The clock-tree and route stages each write a list of the hold cells in their own database (``6_cts_hold_cells.tsv`` and ``7_route_hold_cells.tsv`` beside it), with each cell's master, area and the scenes that needed it.
+A stage starts its list from the list of the database it reads, so a stage that make skips keeps a list that matches its database (runs/hold_cell_list.rst).
 
 .. list-table::
    :header-rows: 1

@@ -25,7 +25,7 @@ puts "hold: [llength $early] cells from placement taken out"
 if {[llength $early]} {
     remove_buffers {*}$early
 }
-file delete -force $::env(FLOW_OUT)/hold_cells.tsv
+start_hold_list 6_cts
 set before [instance_names]
 
 # SRAM advance
@@ -135,6 +135,9 @@ repair_design -slew_margin $::env(CTS_DESIGN_MARGIN) -cap_margin $::env(CTS_DESI
 keep_channel_cells
 detailed_placement
 check_placement
+
+# The list gives the hold cells as the stage leaves them, after slew repair has resized some.
+record_hold_cells [instance_names] {} {}
 
 # Reports
 estimate_parasitics -placement

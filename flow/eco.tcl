@@ -12,6 +12,7 @@ set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
 set_dont_use {sg13g2_sdf* sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_dlh* sg13g2_dll*
     sg13g2_buf_1 sg13g2_buf_2}
 source flow/hold.tcl
+start_hold_list 7_route $::env(ECO_HOLD_LIST)
 set block [ord::get_db_block]
 set start_cells [instance_names]
 
@@ -133,7 +134,7 @@ puts $handle [join $removed \n]
 close $handle
 
 # Hold cells of the start that went with their cones leave the list
-set list $::env(FLOW_OUT)/hold_cells.tsv
+set list $::hold_list
 set handle [open $list]
 set kept [list [gets $handle]]
 while {[gets $handle line] >= 0} {

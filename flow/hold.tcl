@@ -1,7 +1,7 @@
 # Hold repair by cause, sourced by cts.tcl and route.tcl
 #
-# Every cell added for hold is named hold_CAUSE_N, and build/flow/hold_cells.tsv lists it with
-# the scenes (mode and corner) whose hold check at its endpoint missed the margin.
+# Every cell added for hold is named hold_CAUSE_N, and the list of the stage that added it lists
+# it with the scenes (mode and corner) whose hold check at its endpoint missed the margin.
 
 set hold_scenes {func_slow func_fast shift_slow shift_fast}
 
@@ -35,6 +35,17 @@ proc hold_misses {margin {only ""}} {
         close $handle
     }
     return $misses
+}
+
+# Each stage writes its own list beside its database (6_cts_hold_cells.tsv, 7_route_hold_cells.tsv),
+# starting from the list of the database it reads. A stage that make skips then keeps a list
+# that matches its database, whatever ran before it.
+proc start_hold_list {stage {input ""}} {
+    set ::hold_list $::env(FLOW_OUT)/${stage}_hold_cells.tsv
+    file delete -force $::hold_list
+    if {$input ne ""} {
+        file copy $input $::hold_list
+    }
 }
 
 proc merge_misses {args} {
@@ -146,7 +157,7 @@ proc endpoint_name {iterm} {
 proc record_hold_cells {before pads misses} {
     set block [ord::get_db_block]
     set scale [$block getDbUnitsPerMicron]
-    set file $::env(FLOW_OUT)/hold_cells.tsv
+    set file $::hold_list
     set earlier {}
     if {[file exists $file]} {
         set handle [open $file]

@@ -13,6 +13,7 @@ source flow/regions.tcl
 find_channel_groups
 source flow/tree.tcl
 source flow/hold.tcl
+start_hold_list 7_route $::env(FLOW_OUT)/6_cts_hold_cells.tsv
 
 # Global route
 route_adjustments

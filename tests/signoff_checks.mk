@@ -28,14 +28,20 @@ trap 'status=$$?; exec >&3 2>&1; seconds=$$(( $$(date +%s) - start )); \
 $($3)
 endef
 
-# Newest layout database among stages $1, into $$stage. One older than the placement belongs
-# to an earlier run of the flow.
+# Latest of the stages $1, given latest first, whose database is current, into $$stage. A stage is
+# current when its stamp matches the checksums of its inputs now and its database is not older
+# than the stamp, so a stage that make skipped still counts and a rerun of an earlier one does not
+# hide it.
 signoff_stage = \
-	stage=$$(cd $(FLOW_OUT) 2>/dev/null && ls -t $(addsuffix .odb,$1) 2>/dev/null | head -n 1 || true); \
-	stage=$${stage%.odb}; \
-	if [ -z "$$stage" ] || [ $(FLOW_OUT)/$$stage.odb -ot $(FLOW_OUT)/4_place.odb ]; then \
-		echo "no layout database of $1 as new as the placement in $(FLOW_OUT)"; exit 1; \
-	fi
+	stage=; \
+	for candidate in $1; do \
+		odb=$(FLOW_OUT)/$$candidate.odb; sum=$(FLOW_OUT)/$$candidate.sum; \
+		if [ -f $$odb ] && [ -f $$sum ] && [ ! $$odb -ot $$sum ] \
+			&& grep -E '^[0-9a-f]{64}  ' $$sum | sha256sum -c --status 2>/dev/null; then \
+			stage=$$candidate; break; \
+		fi; \
+	done; \
+	if [ -z "$$stage" ]; then echo "no current layout database of $1 in $(FLOW_OUT)"; exit 1; fi
 
 # Copy of $1 to $2, taken while the flow may be rewriting the original
 signoff_copy = \
@@ -119,16 +125,16 @@ clock-report:
 	$(call signoff_check,$@,$(CLK_DIR)/clock_report.txt,clock_steps,show)
 
 # Hold-fix cells
-# The list written with the clock tree against the newest DEF that holds its cells.
-# HOLD_DEF and HOLD_LIST name other files.
+# The newest DEF that holds hold cells, against the list that its stage wrote.
+# HOLD_DEF and HOLD_LIST name other files, and are given together.
 HOLD_DEF ?=
 HOLD_LIST ?=
 
 hold_steps = \
 	mkdir -p $(CLK_DIR)/hold; \
-	if [ -n "$(HOLD_DEF)" ]; then def=$(HOLD_DEF); \
-	else $(call signoff_stage,7_route 6_cts); def=$(FLOW_OUT)/$$stage.def; fi; \
-	list=$(or $(HOLD_LIST),$(FLOW_OUT)/hold_cells.tsv); \
+	if [ -n "$(HOLD_DEF)" ]; then def=$(HOLD_DEF); list=$(HOLD_LIST); \
+	else $(call signoff_stage,7_route 6_cts); def=$(FLOW_OUT)/$$stage.def; \
+		list=$(or $(HOLD_LIST),$(FLOW_OUT)/$${stage}_hold_cells.tsv); fi; \
 	$(call signoff_copy,$$def,$(CLK_DIR)/hold/hearnet.def); \
 	$(call signoff_copy,$$list,$(CLK_DIR)/hold/hold_cells.tsv); \
 	echo "Hold-fix cells of $$list in $$def"; \
