@@ -23,7 +23,7 @@ ci-bench:
 
 # Release 1.1: the patched copy's bench and the ECO's layout
 ci-eco:
-	$(MAKE) eco-bench
+	$(MAKE) eco-bench eco-fault-late
 	$(MAKE) eco-gds
 
 # Layout at full size through detailed routing, held to the pending list

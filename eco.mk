@@ -14,7 +14,7 @@ ECO_SIGNOFF_OUT ?= build/signoff/hearnet_eco
 ECO_COPIED := design.json rtl tb model tests/cases tests/test_model.py
 export ECO_TOOL_TCL := tools/eco_layout.tcl
 
-.PHONY: eco eco-synth eco-route eco-gds eco-bench eco-checks eco-signoff eco-views eco-pictures
+.PHONY: eco eco-synth eco-route eco-gds eco-bench eco-fault-late eco-checks eco-signoff eco-views eco-pictures
 
 eco: $(ECO_DESIGN)
 eco-synth: $(ECO_NETLIST)
@@ -95,6 +95,26 @@ ECO_CHECK_VARS = FLOW_OUT=$(ECO_FLOW) NETLIST=$(ECO_NETLIST) RTL="$(ECO_RTL)" CH
 eco-bench: $(ECO_DESIGN)
 	$(SIGNOFF) run $(ECO_CONFIG) -j $(SIGNOFF_JOBS) --only lock,design,bench,coverage,mutants --out build/signoff_eco_ci
 	cd $(ECO_SRC) && python3 -m pytest -q tests/test_model.py
+
+# Planted fault
+# A scratch copy of the patched design takes eco/faults/swap_hold_late.patch, a deliberate test bug
+# that delays SWAP_HOLD by one line cycle on both set and clear. Its bench must fail in run swap_hold.
+ECO_FAULT_DIR := $(ECO_DIR)/fault_late
+ECO_FAULT_LOG := $(ECO_FAULT_DIR)/src/build/tb/verilator
+
+eco-fault-late: $(ECO_DESIGN)
+	@rm -rf $(ECO_FAULT_DIR)
+	@mkdir -p $(ECO_FAULT_DIR)
+	@cp -r $(ECO_SRC) $(ECO_FAULT_DIR)/src
+	@patch -s -p1 -d $(ECO_FAULT_DIR)/src < eco/faults/swap_hold_late.patch
+	@if $(MAKE) --no-print-directory -C $(ECO_FAULT_DIR)/src -I $(CURDIR) -f tb/bench.mk bench \
+		> $(ECO_FAULT_DIR)/bench.log 2>&1; then \
+		cat $(ECO_FAULT_DIR)/bench.log; echo "eco-fault-late: the bench passed with SWAP_HOLD one cycle late"; exit 1; fi
+	@grep "^PASS\|^FAIL" $(ECO_FAULT_DIR)/bench.log
+	@grep -q "^FAIL  test=swap_hold " $(ECO_FAULT_DIR)/bench.log \
+		|| { echo "eco-fault-late: run swap_hold did not fail"; exit 1; }
+	@grep -m 8 "ERROR" $(ECO_FAULT_LOG)/test=swap_hold.log
+	@echo "PASS eco-fault-late: run swap_hold fails with SWAP_HOLD one cycle late"
 
 eco-checks: $(ECO_FLOW)/hearnet.gds
 	$(MAKE) outline-check scan-check xcheck equiv clock-report hold-table electrical-margin views-check $(ECO_CHECK_VARS)

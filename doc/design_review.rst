@@ -93,6 +93,7 @@ The change that adds SWAP_HOLD was reviewed before its RTL was written, from the
 The reviewer worked the six cases of the change request through the text and found the items below.
 Each fix is now in the interface document (Swaps, Swap hold, Registers and Conflicts), and the last column names what covers it.
 The bench of release 1.1 is the patched copy's (eco/README.rst), and its runs are those of sign-off run 6 (runs/signoff_run6.rst).
+The parts mark again and wrap of run swap_hold, and its exact write cycle, came after that run and have passed in ``make eco-bench`` only.
 
 .. list-table::
    :header-rows: 1
@@ -112,7 +113,7 @@ The bench of release 1.1 is the patched copy's (eco/README.rst), and its runs ar
      - a subband that wins again while its row waits under the hold could be dropped, sent twice or replaced, with different sequence numbers
      - high
      - a mark of a subband already marked leaves one mark; a mark of a subband whose row is held makes a new mark, so a second, newer row follows; every mark counts for the sequence number
-     - not covered by a directed test (listed under Known weaknesses in the verification document)
+     - bench run swap_hold, part mark again (case hold_again, also alone as ``+test=hold_again``: the two rows of one subband in the order taken, with their own data and sequence numbers, and one row for marks made again while marked)
    * - E3
      - "start" meant the offer cycle in one sentence and the cycle before in another, so a first beat in the cycle after a setting write was both allowed and barred, and a CTRL write that only changed ADAPT_EN could have released a row
      - medium
@@ -127,7 +128,7 @@ The bench of release 1.1 is the patched copy's (eco/README.rst), and its runs ar
      - the write cycle cannot be seen at any port, so single-cycle rules could not be checked from the text
      - medium
      - the interface gives the window in which the write cycle lies, and tests judge against it
-     - bench run swap_hold, which measures the write latency from its clears and judges every set against it (the bench's window is narrower than the interface's, see the verification document)
+     - bench run swap_hold, which places the write cycle of every write from the phase of the two clocks and judges every set and clear against it exactly; a SWAP_HOLD one cycle late fails it (``make eco-fault-late``)
    * - E6
      - firmware cannot tell when a row that started before the hold has finished
      - low
@@ -137,7 +138,7 @@ The bench of release 1.1 is the patched copy's (eco/README.rst), and its runs ar
      - the sequence number can wrap while rows wait under a long hold
      - low
      - the interface states the wrap
-     - not covered (Known weaknesses)
+     - bench run swap_hold, part wrap (case hold_wrap, also alone as ``+test=hold_wrap``: 258 block ends under SWAP_HOLD, the held rows with the numbers they were taken with, and a new row with the same number as a row still held)
 
 The reviewer also noted that the interface did not give TAPS as a number, and it now does.
 Of the cases that came out clean, a set while a row goes out, a line reset and a ring reset while SWAP_HOLD is set, STATUS swap busy and ROWS_SENT, swap_last and SWAP_HOLD at 0 throughout are checked in run swap_hold or in every run. A CTRL write during memory clearing and in test mode are checked only as in release 1.0, without SWAP_HOLD.

@@ -42,6 +42,7 @@ Testbench runs
 
 The first eleven runs are the bench of design.json, which the sign-off command runs in Verilator on the RTL and on both netlists, and ``make sim`` runs them in the four-state simulator.
 Release 1.1's patched copy (``make eco``, see eco/README.rst) adds run swap_hold as the twelfth run of its own design description, and its bench changes the expected ID and CTRL values of the other runs.
+The sign-off command takes at most twelve runs, so the parts of run swap_hold that play cases hold_again and hold_wrap have no run of their own there; ``+test=hold_again`` and ``+test=hold_wrap`` play each of them alone.
 Run saturate plays 3.3 million line cycles, about five minutes for each start at gate level, so it stands in the sign-off configuration as a bench of its own ([[extra_bench]]).
 The sign-off command's coverage and mutants take it, its bench check and its gate-level runs do not, and ``make bench-saturate`` judges it in CI by the pass rule of ``make bench``.
 Each check was seen to fail once on a bad input (a flipped row, a wrong summary figure, a flipped statistics word, a removed mark, a missing file).
@@ -49,13 +50,9 @@ Each check was seen to fail once on a bad input (a flipped row, a wrong summary 
 Swap hold
 ---------
 
-Run swap_hold plays case swap_hold several times, each from a line reset, and makes its SWAP_HOLD writes through the ring while the case runs.
-The scoreboard follows SWAP_HOLD from these writes in every run and fails a row whose first beat is offered while SWAP_HOLD surely stood.
-The bench cannot see the cycle in which a ring write is carried out, so it takes a window after the ring edge that takes the write's last byte.
-The clears in the run are carried out 10 or 11 line cycles after that edge, and the bench allows 9 to 12.
-This is narrower than the interface document promises (up to the edge on which the response's status byte leaves), because a row started one cycle too late must still be seen.
-A change to the ring node's crossing must therefore be measured again, from the latency that the run prints.
-The swap latency bound is judged only at block ends where SWAP_HOLD was surely 0 from the block's last sample to the first beat.
+Run swap_hold plays case swap_hold several times and then cases hold_again and hold_wrap once each, every play from a line reset, and makes its SWAP_HOLD writes through the ring while the cases run.
+The scoreboard follows SWAP_HOLD from these writes in every run and fails a row that starts while SWAP_HOLD stands.
+The swap latency bound is judged only at block ends where SWAP_HOLD was 0 from the block's last sample to the first beat.
 
 .. list-table::
    :header-rows: 1
@@ -67,17 +64,90 @@ The swap latency bound is judged only at block ends where SWAP_HOLD was surely 0
    * - reference
      - two plays without SWAP_HOLD give the cycles of the direct row (subband 63 alone, 17 cycles after the block's last sample) and of the first buffered row (4 cycles); the second play carries out a SNAP_CTRL write with bit 1 high and a CTRL write with bit 1 low close to both rows, which must not move them
    * - sweep
-     - 23 plays with SWAP_HOLD set by writes whose last byte lands from about 16 cycles before to about 10 cycles after each row's cycle, and cleared after it; a row starts exactly in its cycle and is completed, or waits for the clear and is then offered two cycles after the clear's write cycle, with the buffered rows back to back; every outcome must agree with the write latency that the clears show, and each row must be seen both started and held
+     - 23 plays with SWAP_HOLD set by writes carried out from about 6 cycles before to about 20 cycles after each row's cycle, and cleared after it; a row starts exactly in its cycle and is completed if the set's write cycle is no earlier than the cycle in which the row starts, and otherwise waits for the clear and is offered two cycles after the clear's write cycle, with the buffered rows back to back; sets must fall both in the cycle in which a row starts and in the cycle before, and each row must be seen both started and held
    * - clear order
      - SWAP_HOLD set inside a block-end hold; at the block end two rows are taken and two marks wait, and at the next three marks are added and one cancelled; with the input stopped, STATUS swap busy is 1 and ROWS_SENT counts only completed rows, a CTRL write that keeps SWAP_HOLD at 1 starts nothing, a ring reset leaves CTRL at 3, and the access in the first ring cycle after a second ring reset clears SWAP_HOLD; the two taken rows then go out back to back with sequence 2 and swap_last 0, and nothing follows until the input goes on, when the waiting marks follow in subband order with sequence 3
    * - coef_ready low
      - coef_ready low across three block ends; the first buffered row's first beat waits while SWAP_HOLD is set, ROWS_SENT leaves it out and STATUS swap busy is 1; losses and the retrain cancel marked and buffered rows, and the waiting row is completed alone; SWAP_HOLD cleared inside a later block-end hold lets rows start only after that block's last sample, within 18 cycles of it
    * - line reset
      - a line reset with SWAP_HOLD set and rows waiting; CTRL reads 1 in the first ring cycle after ready, and a replay of the case swaps as in release 1.0; after a second line reset a CTRL write of 3 in that cycle reads back
+   * - mark again
+     - case hold_again (design review E2), SWAP_HOLD set before any block end; subband 20 is marked at four block ends in a row and 45 at the last three; the first mark of 20 takes a row, the second makes a new mark whose row takes the other place, and the later marks of both leave one mark each; with the input stopped, the clear sends the two rows of 20 back to back, offered two cycles after the write cycle, with the model's rows of their own block ends and sequence 1 and 2, and nothing else; when the input goes on, 20 and then 45 send one row each, the model's row of their next sample, with sequence 4, and nothing follows
+   * - wrap
+     - case hold_wrap (design review E7), SWAP_HOLD set before the first block end and cleared 258 block ends later; the rows of 40 (sequence 1) and 8 (sequence 2) wait while the sequence number wraps and comes round to 2; after the clear they go out with 1 and 2 and the model's rows of their block ends; coef_ready is low from the first row's last beat for more than a frame, so a third row is taken while 8's still waits, and it carries 2 as well
    * - every other run
      - with SWAP_HOLD 0 the block behaves as release 1.0; run ring writes CTRL 0xFFFFFFFF and 0xFFFFFFFE and reads 3 and 2
 
 On release 1.0 the run fails on ID, on CTRL bit 1, which reads 0, and on rows that start while SWAP_HOLD should stand.
+
+No port shows the cycle in which a ring write is carried out, so the bench places it from the phase of the two clocks, which it drives itself.
+The ring node hands a request to clk_line at the ring edge after the one that takes its last byte, and the write is carried out four line cycles after the first line edge that follows.
+Six or seven line edges of 6.51 ns lie between two ring edges 40 ns apart, so the write cycle comes 10 or 11 line cycles after the last byte, by the phase.
+The bench works out that cycle for every CTRL write and judges every set and clear against it exactly.
+A row may start in the write cycle of a set but not later, and a held row that a clear releases (with coef_ready high, no row going out and no block-end hold) must be offered two cycles after the clear's write cycle.
+The interface document only bounds the write cycle by the ring edge of the last byte and the edge of the response's status byte, so the rule is measured, not specified.
+A change to the ring node's crossing fails the run on every clear, and the rule must then be measured again.
+
+``make eco-fault-late`` shows that a shift of one cycle is seen.
+It copies the patched design into build/eco/fault_late, applies eco/faults/swap_hold_late.patch there and runs the bench on the copy, and it passes only if run swap_hold fails.
+The patch is a deliberate test bug: one more register between SWAP_HOLD and the swap engine's start condition, so that SWAP_HOLD acts one line cycle late on both set and clear.
+With release 1.1 and this bench it gave, among 22 errors:
+
+.. code-block:: text
+
+   PASS  test=scan_mode               81 ms
+   FAIL  test=swap_hold             2564 ms  ERROR t=212107.3ns line=32582 ring=5302: swap_hold: direct row offered in cycle 30094 after a clear carried out in cycle 30091
+   ERROR t=227391.0ns line=34929 ring=5685: row of subband 63 started while SWAP_HOLD stood (write cycle of the last change 34927)
+   ERROR t=244627.3ns line=37577 ring=6115: swap_hold: direct row started in cycle 34928 although the set was carried out in cycle 34927
+   PASS eco-fault-late: run swap_hold fails with SWAP_HOLD one cycle late
+
+The other eleven runs pass on the copy.
+Run swap_hold of the earlier bench passed the same fault in a scratch copy, because its clears came 11 and 12 cycles after the last byte, inside the window of 9 to 12 that it allowed.
+
+Case hold_wrap needs 259 blocks of 4 frames, the shortest that BLOCK_FRAMES allows, which is 66,304 samples and more lines than a case file can number.
+Its reference is therefore zero from block 2, the taps stop once the history holds only zeros, and block 4 is played 255 times as a loop (Counters that hold at 0xFFFF).
+The two held rows are from blocks 0 and 1, while the taps still adapt, so their data differ from every later row's.
+
+The new parts were seen to fail on three deliberate faults in scratch copies of the patched swap engine, run alone:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Fault
+     - mark again
+     - wrap
+   * - every row carries the current sequence number, not the one it was taken with
+     - fails (both held rows with 4)
+     - fails (first row with 2)
+   * - a mark of a subband whose row is held is dropped
+     - fails (the second row after the clear is 45's, not 20's)
+     - passes
+   * - a block end counts only if a mark sets a new bit
+     - fails (the rows after the input went on with 3)
+     - fails (third row with 3)
+
+The run times below were taken three times each with the bench build of tb/bench.mk on the patched copy, with other jobs on the machine, and the line cycles are the last cycle of each run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Line cycles
+     - Run time
+   * - swap_hold before parts mark again and wrap
+     - 177,540
+     - 1.1 to 1.6 s
+   * - swap_hold
+     - 324,453
+     - 1.9 to 2.2 s
+   * - hold_again alone
+     - 10,222
+     - 0.09 to 0.12 s
+   * - hold_wrap alone
+     - 137,718
+     - 1.03 to 1.08 s
+
+Two runs of ``make eco-bench`` with these parts gave the sign-off command's figure rtl_simulation_s, the twelve runs together, as 2.7 s and 3.9 s, against 2.6 s in one run before them, with other jobs on the machine.
 
 Counters that hold at 0xFFFF
 ----------------------------
@@ -146,6 +216,8 @@ Coverage and mutants
 
 The sign-off command's coverage check passed with run saturate as an extra bench at 100% of lines and 99.7% of branches, in sign-off run 5 (runs/signoff_run5.rst). By the design's own bench alone, which is what a release run judges, the same run gave 99.8% of lines and 99.1% of branches.
 Run saturate reaches the carry of SAMPLES and the clamp of the block energies, which were unreached before, so one branch is left.
+For release 1.1, ``make eco-bench`` with parts mark again and wrap gave the same 100% and 99.7% with run saturate, and 100.0% of lines and 99.4% of branches by the design's own bench alone (99.8% and 99.1% before them), because part wrap plays 66,304 samples and so reaches the carry of SAMPLES.
+Its mutant check caught 29 of 30 and 19 of 20, with the same two survivors as below.
 
 .. code-block:: text
 
@@ -181,7 +253,9 @@ Known weaknesses
 * TAPS 4 is run only by ``make bench-taps4``. Coverage, mutants and the gate-level runs see TAPS 8 alone, and TAPS 5 to 7 are not run.
 * ROWS_SENT and STATUS bit 2 depend on coef_ready timing and are checked only where the testbench can predict them.
 * The race of design review item S5 (a reset clearing a synchroniser and its edge-detect register at different times) cannot be shown in RTL simulation. The structure that prevents it is checked by the sign-off command's crossing check only as far as that check reads reset crossings.
-* The cycle in which a ring write is carried out cannot be seen at the ports. Run swap_hold takes it from the SWAP_HOLD clears (10 or 11 line cycles after the ring edge of the last byte) and judges every set against that, so a SWAP_HOLD that acted one cycle late on both set and clear would look like a slower crossing.
-* No directed test marks a subband again while its row is held (interface, Swaps), which release 1.0's coef_ready tests reach only by chance.
-* SWAP_HOLD is never held across more than two block ends with marks, so the sequence number does not wrap while rows wait, and a buffered row's sequence number is not checked against a wrap.
+* The cycle in which a ring write is carried out cannot be seen at the ports. Run swap_hold places it by a rule measured on the RTL (see Swap hold), so a crossing that met the interface but took a cycle more or less would fail, and the rule must be measured again after any change to the ring node's crossing. A write that changes SWAP_HOLD in test mode fails the run, because clk_scan gives no phase to place it by.
+* In part wrap the taps stand still from frame 15, so every row after the two held ones has the same data, which does not show the sample the row was taken from. The scoreboard then cannot close those marks and leaves out STATUS swap busy and swap_last for the rest of that play. Because coef_ready goes low there, its check that every mark is sent is left out as well.
+* The scoreboard's own check of a row's sequence number works modulo 256 and takes a step of less than 128 as forward, so it cannot judge a row whose marks span 256 block ends or more. Part wrap checks its first three rows itself, and later rows are judged modulo 256 only.
+* No directed test marks a subband again while its row is going out rather than held, and the wrap is shown with one clear, with the input going.
+* The parts mark again and wrap and the exact write cycle have passed in ``make eco-bench`` only. They have not been through a whole sign-off run, whose gate-level runs take run swap_hold at 1.8 times its former length in line cycles.
 * A mutant that held a reset synchroniser's bypass select low would delay the test-mode release by two edges, which the interface does not specify, so no test could catch it.

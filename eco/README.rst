@@ -12,7 +12,9 @@ Release 1.0 stays as it is in rtl/, tb/ and the flow, and this folder holds the 
    * - rtl.patch
      - the register file's SWAP_HOLD bit and new ID, and SWAP_HOLD in the swap engine's start condition
    * - bench.patch
-     - run swap_hold of the testbench, the scoreboard's view of SWAP_HOLD, the model's ID and CTRL bit 1, the generator's case swap_hold, and the twelfth run in design.json
+     - run swap_hold of the testbench with its parts mark again and wrap, the scoreboard's view of SWAP_HOLD with the write cycle of every ring write, the model's ID and CTRL bit 1, the generator's cases swap_hold, hold_again and hold_wrap, and the twelfth run in design.json
+   * - faults/swap_hold_late.patch
+     - a deliberate test bug for ``make eco-fault-late``, never applied to the design: SWAP_HOLD one line cycle late on set and clear
    * - design_json.py
      - writes the patched copy's design description with its paths from the project's root
 
@@ -30,3 +32,4 @@ The new register is a scan flop, placed in the chain next to the nearest clk_lin
 The equivalence checks of the finished database prove what the simulation only suggests.
 
 ``make eco-bench`` runs the sign-off command's function checks on the patched copy, ``make eco-checks`` the project's checks on the ECO database, and ``make eco-signoff`` both with the whole sign-off of signoff/hearnet_eco.toml.
+``make eco-fault-late`` copies the patched copy into build/eco/fault_late, applies faults/swap_hold_late.patch there and passes only if run swap_hold of the copy's bench fails.
