@@ -121,17 +121,16 @@ $(FLOW_OUT)/5_grt.odb: $(FLOW_OUT)/5_grt.sum
 		--congestion $(FLOW_OUT)/5_grt_congestion.rpt | tee $(FLOW_OUT)/5_grt_channels.txt
 
 # Clock tree and detailed route
-# Each of these stages writes the list of its hold cells beside its database.
 $(FLOW_OUT)/6_cts.sum: $(FLOW_OUT)/5_grt.odb FORCE
 	$(call stamp,$(FLOW_OUT)/5_grt.odb flow/cts.tcl flow/tree.tcl flow/hold.tcl flow/regions.tcl $(LAYOUT_COMMON) $(SDC_FUNC) $(SDC_SHIFT),$(CTS_SETTINGS))
 
-$(FLOW_OUT)/6_cts.odb $(FLOW_OUT)/6_cts_hold_cells.tsv &: $(FLOW_OUT)/6_cts.sum
+$(FLOW_OUT)/6_cts.odb: $(FLOW_OUT)/6_cts.sum
 	$(call run_layout,6_cts,cts)
 
-$(FLOW_OUT)/7_route.sum: $(FLOW_OUT)/6_cts.odb $(FLOW_OUT)/6_cts_hold_cells.tsv FORCE
-	$(call stamp,$(FLOW_OUT)/6_cts.odb $(FLOW_OUT)/6_cts_hold_cells.tsv flow/route.tcl flow/regions.tcl flow/tree.tcl flow/hold.tcl $(LAYOUT_COMMON) $(SDC_FUNC) $(SDC_SHIFT),$(ROUTE_SETTINGS))
+$(FLOW_OUT)/7_route.sum: $(FLOW_OUT)/6_cts.odb FORCE
+	$(call stamp,$(FLOW_OUT)/6_cts.odb flow/route.tcl flow/regions.tcl flow/tree.tcl flow/hold.tcl $(LAYOUT_COMMON) $(SDC_FUNC) $(SDC_SHIFT),$(ROUTE_SETTINGS))
 
-$(FLOW_OUT)/7_route.odb $(FLOW_OUT)/7_route_hold_cells.tsv &: $(FLOW_OUT)/7_route.sum
+$(FLOW_OUT)/7_route.odb: $(FLOW_OUT)/7_route.sum
 	$(call run_layout,7_route,route)
 
 # GDS
@@ -170,3 +169,4 @@ clean-flow:
 include flow/views.mk
 include ci.mk
 include eco.mk
+include b.mk

@@ -572,9 +572,7 @@ Sign-off reads a clock latency of 2.78 ns and 54 ps of clock slew at the typical
 Hold is repaired in func and shift at both corners.
 Each net into SRAM data, mask and address pins that misses 0.15 ns of hold after the tree gets one sg13g2_dlygate4sd3_1 in front of its macro pins in each channel, and repair pads what is left, with 0.08 ns in hand after the tree and 0.1 ns on the routed wires.
 On the routed wires, slew and load are then repaired once more with the flow's 25% margin on every extracted net, the changed nets are routed again and hold is repaired a second time, because the routed repair alone mends only what breaks a bare limit (runs/margins_and_rebuild.rst).
-Every hold cell is named hold_CAUSE_N after its cause.
-The clock-tree and route stages each write a list of the hold cells in their own database (``6_cts_hold_cells.tsv`` and ``7_route_hold_cells.tsv`` beside it), with each cell's master, area and the scenes that needed it.
-A stage starts its list from the list of the database it reads, so a stage that make skips keeps a list that matches its database (runs/hold_cell_list.rst).
+Every hold cell is named hold_CAUSE_N after its cause, and ``build/flow/hold_cells.tsv`` lists it with its master, area and the scenes that needed it.
 
 .. list-table::
    :header-rows: 1
@@ -618,3 +616,170 @@ Every register is a scan flop except the synchronisers' first stages, which end 
 Eight chains are stitched by location after the first global placement and balanced within 10%.
 A chain that passes from one tree to the other gets a lockup latch.
 A project script shifts a pattern through every chain in simulation.
+
+Hear-Net B floorplan and clock plan
+-----------------------------------
+
+Hear-Net B, release 2.0, is release 1.1's function at the specification's outline of about 1.3:1.
+It takes the patched copy of release 1.1 and its netlist (64,930 cells) into a floorplan and a clock tree of its own, and is signed off on its own against release 1.0's limits with two goals added: a die area of 3,489,000 to 3,524,000 um2 and a die aspect (width over height) of 1.25 to 1.35.
+Releases 1.0 and 1.1 keep their layouts, and every stage script of release 1.0 serves B unchanged where it can.
+The B flow builds into build/b with B's floorplan script, ``flow/floorplan_b.py``, and B's settings, ``flow/settings_b.mk``, which name only what differs from release 1.0's.
+
+Outline
+~~~~~~~
+
+The die is sized as release 1.0's was: the standard cells after the scan swap, with 18% added for the clock trees, repair and hold cells, and the SRAMs fill 62% of the core.
+For an aspect of 1.3 the core comes out at about 2120 x 1631 um, which rounds down to 430 rows.
+At that height a width of 4421 sites gives release 1.0's die area within 0.01%, in the middle of the goal, at 62.1%.
+The core keeps two rows clear of the die edge for the pins' wires, as in release 1.0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quantity
+     - Value
+   * - Cells of release 1.1's netlist
+     - 1,002,175 um2
+   * - Cells after the scan swap (9,786 scan flops)
+     - 1,145,085 um2
+   * - Planned cells, with 18% for trees, repair and hold
+     - 1,351,200 um2
+   * - SRAMs
+     - 792,231 um2
+   * - Core
+     - 2122.08 x 1625.40 um (4421 sites, 430 rows), from (7.68, 7.56) um
+   * - Die
+     - 2137.44 x 1640.52 um, 3,506,514 um2, 1.303:1
+   * - Planned utilisation
+     - 62.1%
+
+Release 1.0's spine of 1595.26 um would leave 15 um of rows at each of its ends in this core, too little for the routes round them, so the SRAMs stand in three columns instead, one for each group.
+Each column stands on the north or the south core edge, so that no column leaves a thin band of rows between its end and the die edge.
+At most two columns share any height, because two columns of 784.48 um side by side leave only 513 um of the core's width for logic.
+Four arrangements were placed and globally routed (layout runs 42 to 45, in the run record Hear-Net B floorplan candidates at placement), and the one below is run 45's.
+
+SRAM columns
+~~~~~~~~~~~~
+
+All signal pins of both SRAMs lie on their south edge (342 on the 64x64 macro and 346 on the 256x64, on Metal2), so a macro in R0 faces south and one in MX faces north.
+A column is built from its core edge outwards.
+A pair faces its two macros into one channel, the upper in R0 and the lower in MX, as in release 1.0.
+The last macro of a column with an odd count stands alone at the column's free end and faces away from it, into the open rows, with its interface registers in an apron of eight rows (30.24 um) in front of its pins.
+Back-to-back macros stand at least 8 um apart on the row grid, and the gaps between them are hard placement blockages, as are the slivers of rows between a column and its core edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Column
+     - Edge
+     - West edge
+     - From the edge outwards
+     - Depth
+     - Beside it
+   * - history
+     - north
+     - 17.76 um
+     - hist1 / hist2, hist0 facing south
+     - 310.06 um
+     - input capture below, the window registers east
+   * - coefficients
+     - north
+     - 1060.32 um
+     - coef0 / coef1, coef2 / coef3, coef4 facing south
+     - 533.08 um
+     - multiplier bank west and below, update and swap engine east
+   * - statistics
+     - south
+     - 400.32 um
+     - resid1 / resid0, stat3 / stat2, stat1 / stat0
+     - 742.58 um
+     - statistics and decision west and above, register file and ring node southwest
+
+The columns follow the data flow.
+Capture takes the subband input on the west edge and writes the history, whose window (192 bits) goes east to the shadow filter.
+The shadow filter holds 63% of the logic (the multiplier bank alone 18%), so the coefficient column stands where the shadow logic can gather on both of its sides and below its free end.
+The swap engine takes the write-back row (288 bits) from the shadow filter and drives the coefficient port on the east edge, in the strip of 275 um east of the coefficient column.
+Statistics and decision take about 100 bits from capture and 24 from the shadow filter, and send the statistics row (256 bits) to the register file beside the ring node, so they stand in the southwest with their own column.
+The history column stands against the west core edge: its channel then sends every bus east, and the north band keeps a strip of 238 um between the history and coefficient columns for the multiplier bank.
+The shares of logic come from the synthesized netlist, with each gate counted to the unit of the registers that it connects.
+
+Channels
+~~~~~~~~
+
+Every macro brings 125 to 138 signal nets to its interface registers: 64 read-data bits, up to 64 data bits, the address and three enables (release 1.0's placement, run 40).
+Its 140 to 213 BIST and spare pins are tied, each through a tie cell of its own in the channel.
+In run 40 the west ends of the 71.82 um channels carried 210 to 262 nets, counted from the placed cells, with at most 2 tracks of global-route overflow (6 at hist0_coef4, 86.94 um), which is about 3.5 nets per um of channel height.
+In B both macros of a pair belong to one unit, so a pair whose logic stands on one side sends about 270 nets out of one end, and a channel of 75.60 um (20 rows) holds about 265 at run 40's density.
+Every pair channel of B is planned at 20 rows, 3.78 um more than release 1.0's, except coef2_coef3.
+In layout run 44, 383 nets of coef2_coef3 reached cells outside the channel east of its middle, because the shadow logic lies below and east of the column, and its east end overflowed by 60 tracks, so that channel has 22 rows (83.16 um).
+
+As in release 1.0, each channel and each apron is an exclusive placement region for its macros' interface registers, tie cells, delay cells and clock leaves, the read-data registers stand fixed in the four rows nearest their pins through global placement, and soft blockages 15 um deep keep other cells from the channel mouths.
+The global router keeps release 1.0's reserves (Metal2 50%, Metal3 15%, Metal4 15%, Metal5 none).
+
+Pins
+~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Interface
+     - Edge
+     - Place
+   * - sb_valid, sb_block_start, sb_index, sb_data (80 pins, Metal3, 3.36 um pitch)
+     - west
+     - centred at y = 1180 um, below the history column and beside capture
+   * - coef_valid, coef_ready, coef_cmd, coef_addr, coef_data (91 pins, Metal3)
+     - east
+     - centred on the two coefficient channels, y = 1417.50 um, beside the swap engine
+   * - clk_line, clk_scan, clk_ring (Metal4, 19.2 um apart)
+     - south
+     - from x = 27.68 um, the clock entry at the southwest corner
+   * - resets, test_mode, scan_en, scan_in, scan_out, ring ports (38 pins, Metal4, 3.84 um pitch)
+     - south
+     - from x = 85.28 um, beside the clocks
+
+The clock corner region of release 1.0 (192.78 um square at the southwest corner, with the ring node, the clock muxes and the reset synchronisers) stays as it is, and no column comes within its halo of it.
+
+Power grid
+~~~~~~~~~~
+
+The grid is built as release 1.0's: Metal1 follow-pin rails, TopMetal1 straps of 3 um every 80 um running north-south, and over each macro Metal5 straps of 1.6 um every 25.2 um across its Metal4 supply pins, joined to TopMetal1.
+The block is fed at its TopMetal1 pins along the north and south edges only, so the columns, which stand on those edges, lie under the straps nearest the pins.
+The middle of the die is 820 um from either edge, against 847 um in release 1.0, whose static drop was 1.07% on VDD and 1.24% on VSS (sign-off run 5).
+With sign-off run 5's power (139.6 mW in the cells, spread by area, and 60.5 mW in the SRAMs) and sign-off's layer resistances, ``make b-ir-estimate`` gives 0.94% on VDD and 0.97% on VSS on run 45's placement, against 1.01% and 1.03% on run 40's by the same estimate, so B's grid keeps release 1.0's margin to the 3% per rail.
+
+Clock tree
+~~~~~~~~~~
+
+clk_line enters at the southwest corner as before, and its mux stays in the clock corner.
+The targets are at most 2.85 ns of insertion and 0.50 ns of skew with the SRAMs at the slow corner, measured as release 1.0's were (0.15 ns and 0.10 ns tighter than release 1.0's limits).
+In run 40 the routed tree read 0.14 ns later at its latest register at sign-off's extraction than at the clock tree stage, so the tree stage must end with its latest register at about 2.7 ns.
+
+Release 1.0's tree does not carry over.
+Its tree builder, with the same options and advance, gave 3.040 ns mean and 3.370 ns latest insertion on run 45's global route, against 2.700 and 2.816 ns on run 40's, and its clock wire grew from 465 to 728 mm by its own count for about the same half-perimeter of clock nets.
+The columns are the cause: Metal2 and Metal4 are blocked over a macro, so a clock net whose driver and loads stand on two sides of a macro has to go round the column, and a channel can only be entered at its ends.
+In run 45's estimate, 189 clock nets crossed a macro in this way, at least 112 mm of detour in all, and each SRAM's own leaf buffer stood where the rows were free, often behind the macro's back (stat3's 400 um from its pin, with 0.685 ns of slew at the pin after sizing in run 44).
+Run 40's spine left its leaves at the channel mouths, and none of its clock nets crossed a macro.
+
+The tree is therefore built in two steps (``flow/channel_clock.tcl``).
+First every channel and apron gets a subtree of its own inside it for each clock net that reaches it, as the reset and scan-enable trees of release 1.0 are built: a sg13g2_buf_16 root at the channel end that faces the middle of the die, and levels of buffers down to leaves of at most eight of the channel's registers.
+A pair channel holds about 280 interface registers along its 784 um, so its subtree has three levels below the root.
+Each SRAM's clock pin sits in the middle of its pin edge, 386.5 um from the macro's west edge, so both clock pins of a pair face each other across the channel, at most 392 um from their farthest interface register.
+Each SRAM's leaf (sg13g2_buf_4) stands beside its pin and hangs from the channel's root, two levels ahead of the registers' leaves, which gives the advance by structure in place of the builder's latency.
+Then the tree builder builds the rest of the tree to the registers outside the channels and to the channel roots, with sg13g2_buf_16 for its upper levels, where it had driven hops of 400 to 600 um with sg13g2_buf_4.
+On run 45's global route this gave 2.681 ns mean and 2.886 ns latest insertion, 330 mm of clock wire, and the SRAMs 0.186 ns ahead of their interface registers (``make b-clock-estimate``, timed on placement wires), against 2.531 and 2.693 ns on run 40's global route with the same recipe.
+The latest register is 0.19 ns over the tree stage's 2.7 ns, so the clock stage still has to take about one level out of the trunk.
+The trunk runs from the clock corner north through the west rows and east along the band between the statistics column (top at 752 um) and the coefficient apron (bottom at 1096 um), which no column crosses.
+Its levels get double width and spacing on Metal4 and Metal5, since unlike release 1.0's they cross no channel end, while the channel subtrees and the leaves keep the default rule.
+
+The SRAM read paths need no advance.
+In sign-off run 5 the worst read path (stat1 into its read-data register) kept 0.184 ns of setup slack at the slow corner, with derates and 0.2 ns of uncertainty, once the advance of its SRAM over its registers is taken away, and every SRAM's paths kept at least that.
+The advance is kept for the SRAM inputs' hold alone, and its size is set by the skew limit: the latest register may lie 0.50 ns after the earliest SRAM clock pin.
+Run 40's registers spread 0.253 ns above their mean arrival with a mean advance of 0.33 ns (0.557 ns in all).
+With the channel subtrees we plan an advance of 0.25 to 0.30 ns, set by the level from which each SRAM's leaf hangs (0.186 ns from the root in run 45's estimate, and one level more from the net in front of the root), and the latest register at most 0.20 ns after the mean (0.205 ns in that estimate).
+
+Hold cells are budgeted at 1.5% of the standard-cell area, by cause: 1.0 point for the SRAM inputs, 0.25 for scan and 0.2 for the rest.
+In run 40 the 824 delay cells in front of the SRAM inputs took 0.99 points and the repair cells behind them 0.30 more, and scan and the rest 0.52 (sign-off run 5).
+The delay cell stays, one for each data, mask and address net in front of its macro pins, since the SRAM's hold time (about 1.0 ns at the slow corner for a sharp data edge) is well beyond what the advance can give, and the 0.30 points of repair behind it must go: with the structural advance every SRAM stands at the same distance from its registers in the tree, and each net's delay cell stands in the channel beside its pins.
+The scan and other causes shrink with a tighter register tree.
+Decap cells are placed before detailed routing, and fill cells only where no decap fits.

@@ -49,15 +49,16 @@ def main():
 
     plan = json.load(open(args.plan))
     cells = read_congestion(args.congestion)
-    spine_west, _, spine_east, _ = plan["spine"]
     halo = plan["halo"][0]
-    windows = {
-        "west": (spine_west - halo - OUTSIDE, spine_west + INSIDE),
-        "east": (spine_east - INSIDE, spine_east + halo + OUTSIDE),
-    }
 
     print(f"{'channel':16} {'height':>7} {'end':5} {'gcells':>7} {'overflow':>9} {'worst':>6}")
     for channel in plan["channels"]:
+        # A plan with a single spine gives its channels no ends of their own
+        west, east = (channel["x0"], channel["x1"]) if "x0" in channel else (plan["spine"][0], plan["spine"][2])
+        windows = {
+            "west": (west - halo - OUTSIDE, west + INSIDE),
+            "east": (east - INSIDE, east + halo + OUTSIDE),
+        }
         for end, (left, right) in windows.items():
             inside = [c for c in cells if left <= c["x"] <= right and channel["bottom"] <= c["y"] <= channel["top"]]
             overflow = sum(c["overflow"] for c in inside)

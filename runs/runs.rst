@@ -387,11 +387,51 @@ enable in place of a clock gate.
      - 0
      - 2,153,987
      - signoff_run6.rst
+   * - 42 Hear-Net B, candidate edges
+     - grt
+     - +0.19 / -0.57 / -
+     - 0.00 / -0.57 / -
+     -
+     - 1,115
+     -
+     - 2,067,670
+     - b_floorplan.rst
+   * - 43 Hear-Net B, candidate middle
+     - grt
+     - -0.06 / -4.69 / -
+     - -0.06 / -309.78 / -
+     -
+     - 15,364
+     -
+     - 2,052,587
+     - b_floorplan.rst
+   * - 44 Hear-Net B, candidate west_history
+     - grt
+     - +0.26 / -0.12 / -
+     - 0.00 / -0.35 / -
+     -
+     - 197
+     -
+     - 2,065,881
+     - b_floorplan.rst
+   * - 45 Hear-Net B, candidate west_history_tall (picked)
+     - grt
+     - +0.31 / +0.15 / -
+     - 0.00 / 0.00 / -
+     -
+     - 120
+     -
+     - 2,061,775
+     - b_floorplan.rst
 
 Run 41 is not a run of the flow: it edits run 40's routed database and places and routes only what
 the edits touch, so it has no global route of its own before a clock tree. Its overflow is that of
 the incremental global route, and its first slack is on placement estimates after the new cells
 were placed.
+
+Runs 42 to 45 are Hear-Net B: release 1.1's netlist in B's outline of 2137.44 x 1640.52 um, with
+the SRAMs in three columns (``make b-grt``, into build/b/flow). Their pictures are
+``runs/img/b_place_run42.png`` to ``runs/img/b_place_run45.png``.
 
 The pictures of run 11 are ``runs/img/floorplan_grid.png`` (the spine and the power grid) and
 ``runs/img/placement.png`` (the placed cells without the grid). Those of run 33 are

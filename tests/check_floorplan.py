@@ -28,6 +28,15 @@ EAST_PORTS = ("coef_",)
 CLOCK_PORTS = ("clk_line", "clk_ring", "clk_scan")
 ORIENTATION_FLIPS_Y = {"N": False, "FS": True, "S": True, "FN": False}
 
+# Hear-Net B: three columns, each standing on the north or south core edge. Pairs face their
+# channel, and a single macro at a column's free end faces away from its column.
+B_PAIRS = [("hist1", "hist2", 75.6), ("coef0", "coef1", 75.6), ("coef2", "coef3", 83.16),
+           ("stat0", "stat1", 75.6), ("stat2", "stat3", 75.6), ("resid0", "resid1", 75.6)]
+B_SINGLES = {"hist0": "south", "coef4": "south"}
+B_COLUMNS = {"history": ("hist",), "coefficients": ("coef",), "statistics": ("stat", "resid")}
+B_ASPECT = (1.25, 1.35)
+B_DIE_UM2 = (3489000, 3524000)
+
 
 class Failures:
     def __init__(self):
@@ -175,6 +184,7 @@ def main():
     parser.add_argument("--settings", required=True)
     parser.add_argument("--flow-scripts", nargs="+", default=["flow/place.tcl", "flow/grt.tcl"])
     parser.add_argument("--lef", nargs="+", required=True)
+    parser.add_argument("--design", choices=("release", "b"), default="release")
     parser.add_argument("--expect-failure", action="store_true")
     args = parser.parse_args()
 
@@ -192,8 +202,13 @@ def main():
     # Die and utilisation
     x0, y0, x1, y1 = design["die"]
     width, height = x1 - x0, y1 - y0
-    failures.check(ASPECT[0] <= width / height <= ASPECT[1], f"die aspect {width / height:.2f}:1 outside {ASPECT}")
-    failures.check(width * height / 1e6 <= MAX_DIE_MM2, f"die {width * height / 1e6:.2f} mm2 over {MAX_DIE_MM2}")
+    if args.design == "b":
+        failures.check(B_ASPECT[0] <= width / height <= B_ASPECT[1], f"die aspect {width / height:.3f}:1 outside {B_ASPECT}")
+        failures.check(B_DIE_UM2[0] <= width * height <= B_DIE_UM2[1],
+                       f"die {width * height:.0f} um2 outside {B_DIE_UM2}")
+    else:
+        failures.check(ASPECT[0] <= width / height <= ASPECT[1], f"die aspect {width / height:.2f}:1 outside {ASPECT}")
+        failures.check(width * height / 1e6 <= MAX_DIE_MM2, f"die {width * height / 1e6:.2f} mm2 over {MAX_DIE_MM2}")
     row_area = sum((end - x) * 3.78 for x, _, end in design["rows"])
     macros = {n: c for n, c in components.items() if c["master"] in pin_edges}
     cell_area = sum(sizes[c["master"]][0] * sizes[c["master"]][1] for n, c in components.items()
@@ -211,9 +226,11 @@ def main():
         found = re.search(r"u_(hist|coef|stat|resid)(\d)[./]u_mem$", name)
         if failures.check(found is not None, f"macro {name} has no role"):
             roles[found.group(1) + found.group(2)] = component
-    expected = {role for pair in PAIRS for role in pair[:2]}
+    pairs = B_PAIRS if args.design == "b" else PAIRS
+    expected = {role for pair in pairs for role in pair[:2]} | (set(B_SINGLES) if args.design == "b" else set())
     failures.check(set(roles) == expected, f"macros {sorted(roles)} differ from {sorted(expected)}")
     spans = {}
+    halo_x, halo_y = plan["halo"]
     for role, component in roles.items():
         mwidth, mheight = sizes[component["master"]]
         flipped = ORIENTATION_FLIPS_Y.get(component["orientation"])
@@ -223,7 +240,30 @@ def main():
             edge = "north" if edge == "south" else "south"
         component["pin_edge"] = edge
         spans[role] = (component["x"], component["y"], component["x"] + mwidth, component["y"] + mheight)
-    if set(roles) == expected:
+    if set(roles) == expected and args.design == "b":
+        for upper, lower, channel in B_PAIRS:
+            failures.check(roles[upper]["pin_edge"] == "south", f"{upper} faces {roles[upper]['pin_edge']}, not its channel")
+            failures.check(roles[lower]["pin_edge"] == "north", f"{lower} faces {roles[lower]['pin_edge']}, not its channel")
+            gap = spans[upper][1] - spans[lower][3]
+            failures.check(gap >= channel - 0.01, f"channel {upper}/{lower} is {gap:.2f} um, under {channel}")
+        core = plan["core"]
+        for column, kinds in B_COLUMNS.items():
+            members = [role for role in roles if role.rstrip("0123456789") in kinds]
+            failures.check(len({round(spans[role][0], 2) for role in members}) == 1,
+                           f"the {column} macros stand in more than one column")
+            bottom = min(spans[role][1] for role in members)
+            top = max(spans[role][3] for role in members)
+            failures.check(bottom - core[1] < 2 * halo_y or core[3] - top < 2 * halo_y,
+                           f"the {column} column stands on neither the north nor the south core edge")
+            for single, facing in B_SINGLES.items():
+                if single in members:
+                    failures.check(roles[single]["pin_edge"] == facing, f"{single} faces {roles[single]['pin_edge']}, "
+                                   f"not {facing}, away from its column")
+                    others = [spans[role] for role in members if role != single]
+                    beyond = all(spans[single][3] <= o[1] for o in others) if facing == "south" else \
+                        all(spans[single][1] >= o[3] for o in others)
+                    failures.check(beyond, f"{single} is not at the free end of its column")
+    elif set(roles) == expected:
         previous_bottom = None
         for upper, lower, channel in PAIRS:
             failures.check(roles[upper]["pin_edge"] == "south", f"{upper} faces {roles[upper]['pin_edge']}, not its channel")
@@ -239,7 +279,7 @@ def main():
         failures.check(spine_centre < (x0 + x1) / 2, f"spine centre {spine_centre:.1f} is not west of the die centre")
 
     # Keep-outs
-    halo_x, halo_y = plan["halo"]
+
     keepouts = [(s[0] - halo_x, s[1] - halo_y, s[2] + halo_x, s[3] + halo_y) for s in spans.values()]
     keepouts += [tuple(box) for box in plan["hard_blockages"]]
     intruders = []
@@ -285,7 +325,7 @@ def main():
     stray = [w for w in design["supply"] if w["layer"] == "Metal5" and w["shape"] == "STRIPE"
              and not any(s[0] - halo_x <= w["x0"] and w["x1"] <= s[2] + halo_x and s[1] <= w["y0"] <= s[3]
                          for s in spans.values())]
-    failures.check(not stray, f"{len(stray)} Metal5 straps outside the spine")
+    failures.check(not stray, f"{len(stray)} Metal5 straps outside the SRAMs")
     failures.check(any(w["layer"] == SUPPLY_LAYER for w in design["supply"]), f"no {SUPPLY_LAYER} straps")
 
     # Routing layers in the settings and in any routed net
