@@ -93,7 +93,7 @@ The change that adds SWAP_HOLD was reviewed before its RTL was written, from the
 The reviewer worked the six cases of the change request through the text and found the items below.
 Each fix is now in the interface document (Swaps, Swap hold, Registers and Conflicts), and the last column names what covers it.
 The bench of release 1.1 is the patched copy's (eco/README.rst), and its runs are those of sign-off run 6 (runs/signoff_run6.rst).
-The parts mark again and wrap of run swap_hold, and its exact write cycle, came after that run and have passed in ``make eco-bench`` only.
+The parts mark again and wrap of run swap_hold, and its exact write cycle, came after that run. They passed in release 1.1's release run, in the bench and at gate level (runs/release_1_1.rst).
 
 .. list-table::
    :header-rows: 1

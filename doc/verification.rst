@@ -257,5 +257,5 @@ Known weaknesses
 * In part wrap the taps stand still from frame 15, so every row after the two held ones has the same data, which does not show the sample the row was taken from. The scoreboard then cannot close those marks and leaves out STATUS swap busy and swap_last for the rest of that play. Because coef_ready goes low there, its check that every mark is sent is left out as well.
 * The scoreboard's own check of a row's sequence number works modulo 256 and takes a step of less than 128 as forward, so it cannot judge a row whose marks span 256 block ends or more. Part wrap checks its first three rows itself, and later rows are judged modulo 256 only.
 * No directed test marks a subband again while its row is going out rather than held, and the wrap is shown with one clear, with the input going.
-* The parts mark again and wrap and the exact write cycle have passed in ``make eco-bench`` only. They have not been through a whole sign-off run, whose gate-level runs take run swap_hold at 1.8 times its former length in line cycles.
+* The parts mark again and wrap and the exact write cycle passed in the bench and at gate level in release 1.1's release run (runs/release_1_1.rst), but the gate-level runs take run swap_hold at 1.8 times its former length in line cycles.
 * A mutant that held a reset synchroniser's bypass select low would delay the test-mode release by two edges, which the interface does not specify, so no test could catch it.

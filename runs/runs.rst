@@ -497,3 +497,9 @@ Sign-off runs
      - +0.157 / +0.063 for both
      - none
      - signoff_run6.rst
+   * - release 1.1
+     - runs 40 and 41, rebuilt by ``make release`` in a clean clone of 983d37b
+     - PASS with the release bars for both: 30 passed (release 1.0), 31 passed (release 1.1, frozen included)
+     - +0.157 / +0.063 for both
+     - none
+     - release_1_1.rst
