@@ -765,7 +765,7 @@ The tree is therefore built in two steps (``flow/channel_clock.tcl``).
 First every channel and apron gets a subtree of its own inside it for each clock net that reaches it, as the reset and scan-enable trees of release 1.0 are built: a sg13g2_buf_16 root at the channel end that faces the middle of the die, and levels of buffers down to leaves of at most eight of the channel's registers.
 A pair channel holds about 280 interface registers along its 784 um, so its subtree has three levels below the root.
 Each SRAM's clock pin sits in the middle of its pin edge, 386.5 um from the macro's west edge, so both clock pins of a pair face each other across the channel, at most 392 um from their farthest interface register.
-Each SRAM's leaf (sg13g2_buf_4) stands beside its pin and hangs from the channel's root, two levels ahead of the registers' leaves, which gives the advance by structure in place of the builder's latency.
+Each SRAM's leaf (sg13g2_buf_4) stands beside its pin and hangs from the channel's root, two buffers fewer than its registers' leaves, which gives the advance by structure in place of the builder's latency. The subtree's levels drive short hops, so the two buffers came to 0.186 ns in run 45's estimate, about one level of the main tree.
 Then the tree builder builds the rest of the tree to the registers outside the channels and to the channel roots, with sg13g2_buf_16 for its upper levels, where it had driven hops of 400 to 600 um with sg13g2_buf_4.
 On run 45's global route this gave 2.681 ns mean and 2.886 ns latest insertion, 330 mm of clock wire, and the SRAMs 0.186 ns ahead of their interface registers (``make b-clock-estimate``, timed on placement wires), against 2.531 and 2.693 ns on run 40's global route with the same recipe.
 The latest register is 0.19 ns over the tree stage's 2.7 ns, so the clock stage still has to take about one level out of the trunk.
@@ -775,8 +775,11 @@ Its levels get double width and spacing on Metal4 and Metal5, since unlike relea
 The SRAM read paths need no advance.
 In sign-off run 5 the worst read path (stat1 into its read-data register) kept 0.184 ns of setup slack at the slow corner, with derates and 0.2 ns of uncertainty, once the advance of its SRAM over its registers is taken away, and every SRAM's paths kept at least that.
 The advance is kept for the SRAM inputs' hold alone, and its size is set by the skew limit: the latest register may lie 0.50 ns after the earliest SRAM clock pin.
-Run 40's registers spread 0.253 ns above their mean arrival with a mean advance of 0.33 ns (0.557 ns in all).
-With the channel subtrees we plan an advance of 0.25 to 0.30 ns, set by the level from which each SRAM's leaf hangs (0.186 ns from the root in run 45's estimate, and one level more from the net in front of the root), and the latest register at most 0.20 ns after the mean (0.205 ns in that estimate).
+The skew with the SRAMs is the latest register's arrival less the earliest SRAM clock pin's, so it adds two parts: how far the latest register lies after the registers' mean, and how far that mean lies after the earliest SRAM.
+In sign-off run 5 (layout run 40) these were 0.253 ns (2.957 less 2.704) and 0.304 ns (2.704 less 2.400), 0.557 ns in all. The advance of 0.33 ns that the same report gives is the mean of each SRAM against its own interface registers, which is not the same figure.
+For 0.50 ns the two parts must share about 0.50 ns, for example 0.20 and 0.30.
+The channel subtree gives each SRAM about one buffer level of advance over its registers' leaves (0.186 ns from the root in run 45's estimate), not two, and SRAMs hung from different channel roots do not share one arrival, so the earliest SRAM sets the second part.
+The register spread is therefore the part to win, and the clock stage is judged on both parts, read from ``make clock-report``.
 
 Hold cells are budgeted at 1.5% of the standard-cell area, by cause: 1.0 point for the SRAM inputs, 0.25 for scan and 0.2 for the rest.
 In run 40 the 824 delay cells in front of the SRAM inputs took 0.99 points and the repair cells behind them 0.30 more, and scan and the rest 0.52 (sign-off run 5).
