@@ -1,5 +1,5 @@
-# Hear-Net B: release 1.1's netlist in a floorplan of its own, through global route, included by
-# the Makefile
+# Hear-Net B: release 1.1's netlist in a floorplan of its own, from synthesis to GDS, its checks
+# and its sign-off, included by the Makefile
 
 include flow/settings_b.mk
 
@@ -7,16 +7,20 @@ B_DIR := build/b
 B_FLOW ?= $(B_DIR)/flow
 B_NETLIST := $(ECO_NETLIST)
 
-.PHONY: b-floorplan b-scan b-pdn b-place b-grt b-flow b-pictures b-check-floorplan b-clock-estimate b-ir-estimate
+.PHONY: b-floorplan b-scan b-pdn b-place b-grt b-cts b-route b-gds b-flow b-pictures b-check-floorplan \
+	b-clock-estimate b-ir-estimate b-checks b-signoff
 
 b-floorplan: $(B_FLOW)/1_floorplan.odb
 b-scan: $(B_FLOW)/2_scan.odb
 b-pdn: $(B_FLOW)/3_pdn.odb
 b-place: $(B_FLOW)/4_place.odb
 b-grt: $(B_FLOW)/5_grt.odb
-b-flow: b-grt
+b-cts: $(B_FLOW)/6_cts.odb
+b-route: $(B_FLOW)/7_route.odb
+b-gds: $(B_FLOW)/hearnet.gds
+b-flow: b-gds
 
-# The stage scripts of release 1.0 run on B's folder and netlist.
+# The stage scripts run on B's folder and netlist: release 1.0's up to global route, B's own after.
 define run_b_layout
 @echo "layout stage $1 of B"
 @FLOW_OUT=$(B_FLOW) NETLIST=$(B_NETLIST) $(LAYOUT_RUN) flow/$2.tcl > $(B_FLOW)/$1.log 2>&1 \
@@ -61,6 +65,30 @@ $(B_FLOW)/5_grt.odb: $(B_FLOW)/5_grt.sum
 	python3 flow/channel_report.py --plan $(B_FLOW)/floorplan.json \
 		--congestion $(B_FLOW)/5_grt_congestion.rpt | tee $(B_FLOW)/5_grt_channels.txt
 
+# Clock tree and detailed route
+$(B_FLOW)/6_cts.sum: $(B_FLOW)/5_grt.odb FORCE
+	$(call stamp,$(B_FLOW)/5_grt.odb flow/cts_b.tcl flow/channel_clock.tcl flow/buffer_tree.tcl flow/tree.tcl \
+		flow/hold.tcl flow/regions.tcl $(LAYOUT_COMMON) $(SDC_FUNC) $(SDC_SHIFT),$(CTS_SETTINGS) $(B_CTS_SETTINGS))
+
+$(B_FLOW)/6_cts.odb: $(B_FLOW)/6_cts.sum
+	$(call run_b_layout,6_cts,cts_b)
+
+$(B_FLOW)/7_route.sum: $(B_FLOW)/6_cts.odb FORCE
+	$(call stamp,$(B_FLOW)/6_cts.odb flow/route_b.tcl flow/regions.tcl flow/tree.tcl flow/hold.tcl $(LAYOUT_COMMON) \
+		$(SDC_FUNC) $(SDC_SHIFT),$(ROUTE_SETTINGS) $(B_ROUTE_SETTINGS))
+
+$(B_FLOW)/7_route.odb: $(B_FLOW)/7_route.sum
+	$(call run_b_layout,7_route,route_b)
+	@grep "^decap: all " $(B_FLOW)/7_route.log
+
+# GDS
+$(B_FLOW)/hearnet.gds: $(B_FLOW)/7_route.odb flow/gds.py
+	@echo "gds of B"
+	@$(GDS_RUN) -r flow/gds.py -rd design=$(B_FLOW)/7_route.def -rd out=$@ -rd platform=$(PLATFORM_DIR) \
+		-rd lefs="$(TECH_LEF) $(CELL_LEF) $(MACRO_LEFS)" -rd gds="$(GDS_FILES)" > $(B_FLOW)/gds.log 2>&1 \
+		|| { tail -20 $(B_FLOW)/gds.log; rm -f $@; exit 1; }
+	@tail -1 $(B_FLOW)/gds.log
+
 b-pictures:
 	$(MAKE) pictures FLOW_OUT=$(B_FLOW)
 
@@ -85,3 +113,25 @@ b-ir-estimate: $(B_FLOW)/4_place.odb flow/ir_estimate.tcl
 	@IR_DB=$(B_FLOW)/4_place.odb IR_CELL_WATTS=$(B_IR_CELL_WATTS) IR_SRAM_WATTS=$(B_IR_SRAM_WATTS) \
 		$(LAYOUT_RUN) flow/ir_estimate.tcl > $(B_FLOW)/ir_estimate.log 2>&1 || { tail -40 $(B_FLOW)/ir_estimate.log; exit 1; }
 	@grep -E "^Net|^Percentage drop|^Worstcase IR" $(B_FLOW)/ir_estimate.log
+
+# Checks of B
+# The project's checks run on B's database with folders of their own, the clock report against
+# B's targets (2.85 ns of clk_line insertion and 0.50 ns of skew with the SRAMs) and the
+# electrical margin against 15% of each limit.
+B_CONFIG := signoff/hearnet_b.toml
+B_SIGNOFF_OUT ?= build/signoff/hearnet_b
+B_LAYOUT_RUN := 48
+B_CHECK_VARS = FLOW_OUT=$(B_FLOW) NETLIST=$(B_NETLIST) RTL="$(ECO_RTL)" CHECK_DIR=$(B_DIR)/checks \
+	EQ_DIR=$(B_DIR)/eq CLK_DIR=$(B_DIR)/clk MARGIN_DIR=$(B_DIR)/margin VIEWS_DIR=$(B_DIR)/views \
+	VIEWS_LAYOUT_RUN=$(B_LAYOUT_RUN) VIEWS_SIGNOFF_REPORT=$(B_SIGNOFF_OUT)/report.json \
+	VIEWS_HOLD_TABLE=$(B_DIR)/clk/hold/hold_table.txt OUTLINE_REFERENCE=tests/cases/outline_b_frozen.txt \
+	CLOCK_LIMITS="--line-insertion 2.85 --line-skew 0.50" MARGIN_PERCENT=15
+
+b-checks: $(B_FLOW)/hearnet.gds
+	$(MAKE) b-check-floorplan
+	$(MAKE) outline-check scan-check xcheck equiv clock-report hold-table electrical-margin views-check $(B_CHECK_VARS)
+
+b-signoff: $(B_FLOW)/hearnet.gds
+	$(SIGNOFF) run $(B_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(B_SIGNOFF_OUT)
+	$(MAKE) b-checks
+	$(MAKE) views-summary $(B_CHECK_VARS)

@@ -78,3 +78,31 @@ proc build_channel_clock_trees {fanout leaf_cell trunk_cell root_cell macro_leaf
         error "channel clocks: $macro_leaves SRAM leaves, not one for each SRAM"
     }
 }
+
+
+# Clock gates of the shadow filter and the statistics drive up to 960 registers spread over 1.3 mm,
+# and the tree builder took about 1.6 ns behind such a gate. A gate with more loads than the given
+# count moves to the middle of its loads and drives them through a buffer tree of its own, as the
+# channel roots do. Copies of a gate would be shorter still, but the equivalence checker finds no
+# partner for them in the RTL.
+proc build_gate_trees {size fanout leaf_cell trunk_cell} {
+    set scale [[ord::get_db_block] getDbUnitsPerMicron]
+    set count 0
+    foreach inst [[ord::get_db_block] getInsts] {
+        set output [$inst findITerm GCLK]
+        if {$output eq "NULL" || [set net [$output getNet]] eq "NULL" || [llength [$net getITerms]] <= $size + 1} {
+            continue
+        }
+        set loads {}
+        foreach load [$net getITerms] {
+            if {![$load isOutputSignal]} {
+                lappend loads [pin_location [sta::db_to_sta_pin $load]]
+            }
+        }
+        lassign [centre_of $loads] x y
+        $inst setLocation [expr {round($x * $scale)}] [expr {round($y * $scale)}]
+        build_buffer_tree [get_full_name [sta::db_to_sta_pin $output]] gate_clock_$count $fanout $leaf_cell $trunk_cell
+        incr count
+    }
+    puts "clock gates: $count gates with over $size loads drive a buffer tree"
+}

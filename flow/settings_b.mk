@@ -5,6 +5,12 @@
 # The floorplan candidate of flow/floorplan_b.py.
 B_CANDIDATE := west_history_tall
 
+# Power grid
+# The drop estimate spreads sign-off run 5's power of release 1.0: 139.6 mW in the standard cells
+# and 60.5 mW in the SRAMs.
+B_IR_CELL_WATTS := 0.1396
+B_IR_SRAM_WATTS := 0.0605
+
 # Clock tree
 # Each channel gets a clock subtree of its own before the tree builder runs, because no clock
 # wire can cross a macro, and the builder's upper levels are sg13g2_buf_16, where it otherwise
@@ -12,8 +18,17 @@ B_CANDIDATE := west_history_tall
 B_CTS_CHANNEL_TREES := 1
 B_CTS_OPTIONS := -tree_buf sg13g2_buf_16
 
-# Power grid
-# The drop estimate spreads sign-off run 5's power of release 1.0: 139.6 mW in the standard cells
-# and 60.5 mW in the SRAMs.
-B_IR_CELL_WATTS := 0.1396
-B_IR_SRAM_WATTS := 0.0605
+# A clock gate with more than B_CTS_GATE_LOADS loads drives them through a buffer tree of its own,
+# built before the tree builder. Sink clusters of up to 100 um fill more leaves to their eight
+# registers than release 1.0's 60 um, which takes a level out of the tree.
+B_CTS_GATE_LOADS := 64
+B_CTS_CLUSTER_DIAMETER := 100
+
+# Route
+# Decap cells with their capacitance in fF. Neither the Liberty nor the LEF gives one, so it is
+# taken from an AC simulation of the kit's cell netlist at 1.2 V (flow/decap_cap.sp).
+B_DECAP_CELLS := sg13g2_decap_8 35.5 sg13g2_decap_4 17.9
+
+B_CTS_SETTINGS := B_CTS_OPTIONS B_CTS_GATE_LOADS B_CTS_CLUSTER_DIAMETER
+B_ROUTE_SETTINGS := B_DECAP_CELLS
+export $(B_CTS_SETTINGS) $(B_ROUTE_SETTINGS)

@@ -423,6 +423,42 @@ enable in place of a clock gate.
      -
      - 2,061,775
      - b_floorplan.rst
+   * - 46 Hear-Net B clock tree, copies of the large clock gates
+     - cts
+     - +0.31 / +0.15 / -
+     - 0.00 / 0.00 / -
+     -
+     - 120
+     -
+     - not kept
+     - b_route.rst
+   * - 47 buffer trees behind the large clock gates, decap before the last route
+     - route
+     - +0.31 / +0.15 / +0.38
+     - 0.00 / 0.00 / 0.00
+     - +0.10
+     - 120
+     - 0
+     - 2,198,062
+     - b_route.rst
+   * - 48 slew and load repaired before the decap cells
+     - gds
+     - as 47 / +0.39
+     - as 47 / 0.00
+     - -0.17
+     - 120
+     - 0
+     - 2,198,449
+     - b_route.rst
+   * - 49 hold repaired before the decap cells
+     - gds
+     - as 47 / +0.39
+     - as 47 / 0.00
+     - -0.17
+     - 120
+     - 0
+     - 2,211,701
+     - b_route.rst
 
 Run 41 is not a run of the flow: it edits run 40's routed database and places and routes only what
 the edits touch, so it has no global route of its own before a clock tree. Its overflow is that of
@@ -431,7 +467,10 @@ were placed.
 
 Runs 42 to 45 are Hear-Net B: release 1.1's netlist in B's outline of 2137.44 x 1640.52 um, with
 the SRAMs in three columns (``make b-grt``, into build/b/flow). Their pictures are
-``runs/img/b_place_run42.png`` to ``runs/img/b_place_run45.png``.
+``runs/img/b_place_run42.png`` to ``runs/img/b_place_run45.png``. Runs 46 to 49 take B through its
+own clock tree and route stages (``make b-gds``) from run 45's global route, which was rebuilt with
+the same overflow, and runs 48 and 49 route run 47's clock tree again. Run 48's picture is
+``runs/img/b_route_run48.png``.
 
 The pictures of run 11 are ``runs/img/floorplan_grid.png`` (the spine and the power grid) and
 ``runs/img/placement.png`` (the placed cells without the grid). Those of run 33 are

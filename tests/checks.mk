@@ -188,9 +188,10 @@ xcheck-bad:
 .PHONY: outline-check outline-check-bad floorplan-fit-bad
 
 OUTLINE_DEF ?= $(FLOW_OUT)/7_route.def
+OUTLINE_REFERENCE ?= tests/cases/outline_frozen.txt
 
 outline-check:
-	@python3 tests/check_outline.py --def $(OUTLINE_DEF) --reference tests/cases/outline_frozen.txt
+	@python3 tests/check_outline.py --def $(OUTLINE_DEF) --reference $(OUTLINE_REFERENCE)
 
 outline-check-bad:
 	@mkdir -p $(CHECK_DIR)

@@ -1,0 +1,130 @@
+# Hear-Net B clock trees: channel and gate subtrees first, then the tree builder, the ring
+# tree matched to the line tree, setup and hold repair in both modes
+
+source flow/common.tcl
+stage_input 5_grt
+read_sdc $::env(SDC_FUNC)
+source $::env(PLATFORM_DIR)/setRC.tcl
+set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
+set_dont_use {sg13g2_sdf* sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_dlh* sg13g2_dll*}
+source flow/tree.tcl
+source flow/hold.tcl
+source $::env(FLOW_OUT)/floorplan_geometry.tcl
+source flow/regions.tcl
+source flow/buffer_tree.tcl
+source flow/channel_clock.tcl
+find_channel_groups
+
+# Hold cells from placement
+set early {}
+foreach inst [[ord::get_db_block] getInsts] {
+    if {[regexp {^hold[0-9]+$} [$inst getName]]} {
+        lappend early [sta::db_to_sta_inst $inst]
+    }
+}
+puts "hold: [llength $early] cells from placement taken out"
+if {[llength $early]} {
+    remove_buffers {*}$early
+}
+start_hold_list 6_cts
+set before [instance_names]
+
+# Channel and gate subtrees
+# The SRAMs take their advance from the channel subtrees, so no latency is given to the tree builder.
+build_channel_clock_trees 8 sg13g2_buf_8 sg13g2_buf_16 sg13g2_buf_16 $::env(CTS_MACRO_LEAF_CELL)
+build_gate_trees $::env(B_CTS_GATE_LOADS) 8 sg13g2_buf_8 sg13g2_buf_16
+detailed_placement
+
+# Trees
+clock_tree_synthesis -buf_list {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} -root_buf sg13g2_buf_16 \
+    -sink_clustering_enable -sink_clustering_size 8 -sink_clustering_max_diameter $::env(B_CTS_CLUSTER_DIAMETER) \
+    -distance_between_buffers $::env(CTS_BUFFER_DISTANCE) -apply_ndr none {*}$layout_cts_options \
+    {*}$::env(B_CTS_OPTIONS)
+
+# The builder pads some channel leaves with buffers of its own, which it places outside the
+# channel. A buffer joins its channel only once all its loads have, so this takes three passes.
+for {set pass 0} {$pass < 3} {incr pass} {
+    keep_clock_leaves clkbuf_
+}
+detailed_placement
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+report_tree clk_line
+report_tree clk_ring
+
+# Ring tree insertion
+set ring_mux [get_cells -hierarchical u_clk_ring_mux.u_cell]
+if {![llength $ring_mux]} {
+    error "cts: no clk_ring mux"
+}
+for {set step 0} {$step < 16} {incr step} {
+    set line [tree_mean clk_line]
+    set ring [tree_mean clk_ring]
+    puts [format "clock insertion: clk_line %.3f ns, clk_ring %.3f ns" $line $ring]
+    if {$line - $ring <= $::env(CTS_RING_MATCH)} {
+        break
+    }
+    set root_net [get_nets -of_objects [get_pins [get_full_name $ring_mux]/X]]
+    insert_buffer -buffer_cell sg13g2_dlygate4sd3_1 -net [get_full_name $root_net] \
+        -buffer_name ring_tree_delay -net_name ring_tree_delay
+    estimate_parasitics -placement
+}
+report_tree clk_ring
+
+# Port budgets follow the tree
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FUNC)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# Clock gate enables
+copy_failing_enables 3 300
+detailed_placement
+estimate_parasitics -placement
+
+# Setup repair
+set early_misses [hold_misses $::env(CTS_HOLD_MARGIN) func_slow]
+repair_timing -setup -setup_margin $::env(CTS_SETUP_MARGIN)
+keep_channel_cells
+detailed_placement
+
+# Both modes at both corners
+read_modes
+estimate_parasitics -placement
+
+# Hold
+lassign [pad_macro_inputs $::env(CTS_MACRO_HOLD_MARGIN) sg13g2_dlygate4sd3_1] misses pads
+keep_channel_cells
+detailed_placement
+estimate_parasitics -placement
+set misses [merge_misses $early_misses $misses [hold_misses $::env(CTS_HOLD_MARGIN)]]
+repair_timing -hold -hold_margin $::env(CTS_HOLD_MARGIN)
+record_hold_cells $before $pads $misses
+move_hold_cells
+keep_channel_cells
+detailed_placement
+
+# Slew and load
+estimate_parasitics -placement
+repair_design -slew_margin $::env(CTS_DESIGN_MARGIN) -cap_margin $::env(CTS_DESIGN_MARGIN)
+keep_channel_cells
+detailed_placement
+check_placement
+record_hold_cells [instance_names] {} {}
+
+# Reports
+estimate_parasitics -placement
+foreach mode {func shift} {
+    set_mode $mode
+    foreach corner {slow fast} {
+        puts "clock report $mode $corner"
+        report_clock_latency -scenes ${mode}_$corner
+    }
+}
+set_mode func
+report_tree clk_line
+report_tree clk_ring
+report_design_area
+report_scenes
+
+stage_output 6_cts
