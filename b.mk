@@ -5,10 +5,11 @@ include flow/settings_b.mk
 
 B_DIR := build/b
 B_FLOW ?= $(B_DIR)/flow
+B_ECO_FLOW ?= $(B_DIR)/eco_flow
 B_NETLIST := $(ECO_NETLIST)
 
-.PHONY: b-floorplan b-scan b-pdn b-place b-grt b-cts b-route b-gds b-flow b-pictures b-check-floorplan \
-	b-clock-estimate b-ir-estimate b-checks b-signoff
+.PHONY: b-floorplan b-scan b-pdn b-place b-grt b-cts b-route b-gds b-eco b-final b-flow b-pictures \
+	b-check-floorplan b-clock-estimate b-ir-estimate b-checks b-signoff
 
 b-floorplan: $(B_FLOW)/1_floorplan.odb
 b-scan: $(B_FLOW)/2_scan.odb
@@ -18,7 +19,9 @@ b-grt: $(B_FLOW)/5_grt.odb
 b-cts: $(B_FLOW)/6_cts.odb
 b-route: $(B_FLOW)/7_route.odb
 b-gds: $(B_FLOW)/hearnet.gds
-b-flow: b-gds
+b-eco: $(B_ECO_FLOW)/7_route.odb
+b-final: $(B_ECO_FLOW)/hearnet.gds
+b-flow: b-final
 
 # The stage scripts run on B's folder and netlist: release 1.0's up to global route, B's own after.
 define run_b_layout
@@ -89,8 +92,36 @@ $(B_FLOW)/hearnet.gds: $(B_FLOW)/7_route.odb flow/gds.py
 		|| { tail -20 $(B_FLOW)/gds.log; rm -f $@; exit 1; }
 	@tail -1 $(B_FLOW)/gds.log
 
+# Hold ECO
+# The routed database is timed at sign-off's extraction in a folder of its own, where the checks
+# find it as they find a route stage, and the chain report and plan go with it. The checks run
+# with FLOW_OUT set to that folder, where the flow's own rules stand instead of these.
+ifneq ($(FLOW_OUT),$(B_ECO_FLOW))
+$(B_ECO_FLOW)/7_route.sum: $(B_FLOW)/7_route.odb FORCE
+	$(call stamp,$(B_FLOW)/7_route.odb $(B_FLOW)/7_route_hold_cells.tsv $(B_FLOW)/scan_chains.txt \
+		flow/eco_b.tcl flow/regions.tcl flow/tree.tcl flow/hold.tcl flow/views_spef.py $(LAYOUT_COMMON) \
+		$(SDC_FUNC) $(SDC_SHIFT),$(B_ECO_SETTINGS) VIEWS_CAP_slow VIEWS_CAP_fast)
+
+$(B_ECO_FLOW)/7_route.odb: $(B_ECO_FLOW)/7_route.sum
+	@echo "layout stage ECO of B"
+	@cp $(B_FLOW)/floorplan.json $(B_FLOW)/floorplan_geometry.tcl $(B_FLOW)/scan_chains.txt $(B_ECO_FLOW)/
+	@FLOW_OUT=$(B_ECO_FLOW) NETLIST=$(B_NETLIST) B_ECO_START=$(B_FLOW)/7_route.odb \
+		B_ECO_HOLD_LIST=$(B_FLOW)/7_route_hold_cells.tsv B_ECO_CAP_SLOW=$(VIEWS_CAP_slow) \
+		B_ECO_CAP_FAST=$(VIEWS_CAP_fast) $(LAYOUT_RUN) flow/eco_b.tcl > $(B_ECO_FLOW)/7_route.log 2>&1 \
+		|| { tail -40 $(B_ECO_FLOW)/7_route.log; rm -f $@; exit 1; }
+	@grep "^eco: " $(B_ECO_FLOW)/7_route.log
+
+$(B_ECO_FLOW)/hearnet.gds: $(B_ECO_FLOW)/7_route.odb flow/gds.py
+	@echo "gds of B's ECO"
+	@$(GDS_RUN) -r flow/gds.py -rd design=$(B_ECO_FLOW)/7_route.def -rd out=$@ -rd platform=$(PLATFORM_DIR) \
+		-rd lefs="$(TECH_LEF) $(CELL_LEF) $(MACRO_LEFS)" -rd gds="$(GDS_FILES)" > $(B_ECO_FLOW)/gds.log 2>&1 \
+		|| { tail -20 $(B_ECO_FLOW)/gds.log; rm -f $@; exit 1; }
+	@tail -1 $(B_ECO_FLOW)/gds.log
+endif
+
 b-pictures:
 	$(MAKE) pictures FLOW_OUT=$(B_FLOW)
+	$(MAKE) pictures FLOW_OUT=$(B_ECO_FLOW)
 
 # Clock trees on the global route, as a figure of the floorplan; no database is written
 b-clock-estimate: $(B_FLOW)/5_grt.odb flow/clock_estimate.tcl flow/channel_clock.tcl
@@ -115,23 +146,23 @@ b-ir-estimate: $(B_FLOW)/4_place.odb flow/ir_estimate.tcl
 	@grep -E "^Net|^Percentage drop|^Worstcase IR" $(B_FLOW)/ir_estimate.log
 
 # Checks of B
-# The project's checks run on B's database with folders of their own, the clock report against
-# B's targets (2.85 ns of clk_line insertion and 0.50 ns of skew with the SRAMs) and the
-# electrical margin against 15% of each limit.
+# The project's checks run on B's database after the hold ECO with folders of their own, the
+# clock report against B's targets (2.85 ns of clk_line insertion and 0.50 ns of skew with the
+# SRAMs) and the electrical margin against 15% of each limit.
 B_CONFIG := signoff/hearnet_b.toml
 B_SIGNOFF_OUT ?= build/signoff/hearnet_b
-B_LAYOUT_RUN := 48
-B_CHECK_VARS = FLOW_OUT=$(B_FLOW) NETLIST=$(B_NETLIST) RTL="$(ECO_RTL)" CHECK_DIR=$(B_DIR)/checks \
+B_LAYOUT_RUN := 50
+B_CHECK_VARS = FLOW_OUT=$(B_ECO_FLOW) NETLIST=$(B_NETLIST) RTL="$(ECO_RTL)" CHECK_DIR=$(B_DIR)/checks \
 	EQ_DIR=$(B_DIR)/eq CLK_DIR=$(B_DIR)/clk MARGIN_DIR=$(B_DIR)/margin VIEWS_DIR=$(B_DIR)/views \
 	VIEWS_LAYOUT_RUN=$(B_LAYOUT_RUN) VIEWS_SIGNOFF_REPORT=$(B_SIGNOFF_OUT)/report.json \
 	VIEWS_HOLD_TABLE=$(B_DIR)/clk/hold/hold_table.txt OUTLINE_REFERENCE=tests/cases/outline_b_frozen.txt \
 	CLOCK_LIMITS="--line-insertion 2.85 --line-skew 0.50" MARGIN_PERCENT=15
 
-b-checks: $(B_FLOW)/hearnet.gds
+b-checks: $(B_ECO_FLOW)/hearnet.gds
 	$(MAKE) b-check-floorplan
-	$(MAKE) outline-check scan-check xcheck equiv clock-report hold-table electrical-margin views-check $(B_CHECK_VARS)
+	$(MAKE) -k outline-check scan-check xcheck equiv clock-report hold-table electrical-margin views-check $(B_CHECK_VARS)
 
-b-signoff: $(B_FLOW)/hearnet.gds
+b-signoff: $(B_ECO_FLOW)/hearnet.gds
 	$(SIGNOFF) run $(B_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(B_SIGNOFF_OUT)
 	$(MAKE) b-checks
 	$(MAKE) views-summary $(B_CHECK_VARS)

@@ -7,9 +7,9 @@ SIGNOFF_OUT ?= build/signoff/hearnet
 # --record renews runs/signoff.csv, --release applies the release bars
 SIGNOFF_FLAGS ?=
 
-.PHONY: ci ci-eco ci-model ci-bench ci-flow ci-early ci-checks flow-checks flow-gate flow-gate-bad signoff release
+.PHONY: ci ci-eco ci-b ci-model ci-bench ci-flow ci-early ci-checks flow-checks flow-gate flow-gate-bad signoff release
 
-ci: ci-model ci-bench ci-flow ci-early ci-checks ci-eco
+ci: ci-model ci-bench ci-flow ci-early ci-checks ci-eco ci-b
 
 # Model and generated cases
 ci-model:
@@ -25,6 +25,10 @@ ci-bench:
 ci-eco:
 	$(MAKE) eco-bench eco-fault-late
 	$(MAKE) eco-gds
+
+# Hear-Net B's floorplan and scan targets on its placement
+ci-b:
+	$(MAKE) b-check-floorplan
 
 # Layout at full size through detailed routing, held to the pending list
 ci-flow:
@@ -52,13 +56,15 @@ ci-early: $(FLOW_OUT)/4_place.odb
 ci-checks: check-floorplan outline-check outline-check-bad floorplan-fit-bad views-check views-check-bad scan-check scan-check-bad xcheck xcheck-bad equiv equiv-bad clock-report hold-table hold-table-bad electrical-margin electrical-margin-bad
 
 # Everything from a clean checkout to GDS, then the whole sign-off, the project's checks and the
-# views, for release 1.0 and then for the ECO of release 1.1 on it
+# views, for release 1.0, then for the ECO of release 1.1 on it, then for Hear-Net B
 signoff:
 	$(MAKE) flow FLOW_LAST=gds
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)
 	$(MAKE) ci-checks
 	$(MAKE) views-summary VIEWS_SIGNOFF_REPORT=$(SIGNOFF_OUT)/report.json
 	$(MAKE) eco-signoff
+	$(MAKE) b-signoff
 
 release:
-	$(MAKE) signoff SIGNOFF_FLAGS=--release SIGNOFF_OUT=build/signoff/release ECO_SIGNOFF_OUT=build/signoff/release_eco
+	$(MAKE) signoff SIGNOFF_FLAGS=--release SIGNOFF_OUT=build/signoff/release ECO_SIGNOFF_OUT=build/signoff/release_eco \
+		B_SIGNOFF_OUT=build/signoff/release_b

@@ -29,6 +29,14 @@ B_CTS_CLUSTER_DIAMETER := 100
 # taken from an AC simulation of the kit's cell netlist at 1.2 V (flow/decap_cap.sp).
 B_DECAP_CELLS := sg13g2_decap_8 35.5 sg13g2_decap_4 17.9
 
+# Hold ECO
+# Ends that keep less than B_ECO_HOLD_MARGIN of hold at sign-off's extraction get a delay cell in
+# front of their pin, in place of the nearest decap and fill cells within B_ECO_SEARCH um of it.
+B_ECO_HOLD_MARGIN := 0.05
+B_ECO_HOLD_CELL := sg13g2_dlygate4sd3_1
+B_ECO_SEARCH := 60
+
 B_CTS_SETTINGS := B_CTS_OPTIONS B_CTS_GATE_LOADS B_CTS_CLUSTER_DIAMETER
 B_ROUTE_SETTINGS := B_DECAP_CELLS
-export $(B_CTS_SETTINGS) $(B_ROUTE_SETTINGS)
+B_ECO_SETTINGS := B_ECO_HOLD_MARGIN B_ECO_HOLD_CELL B_ECO_SEARCH
+export $(B_CTS_SETTINGS) $(B_ROUTE_SETTINGS) $(B_ECO_SETTINGS)

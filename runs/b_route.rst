@@ -8,7 +8,8 @@ detailed routing, decap and fill to the GDS, with B's own stage scripts (``flow/
 tracks of overflow and a worst gcell of 3, and every run starts from that database. Runs 48 and 49
 route run 47's clock tree database again with changes at the end of the route stage. After run 49
 the route stage went back to run 48's, and ``make b-gds`` rebuilt run 48 byte for byte (7_route.def
-d066e3b7, hearnet.gds 7553ecff), which is the database of the checks below.
+d066e3b7, hearnet.gds 7553ecff), which is the database of the checks below. Run 50 mends the
+last hold miss with an ECO stage on that database (see Hold ECO below).
 
 .. list-table::
    :header-rows: 1
@@ -314,6 +315,116 @@ Release 1.0 is layout run 40 at sign-off run 5. B is run 48, measured as above.
      - 622 s (``make b-gds``, route and GDS)
      -
 
+Hold ECO
+--------
+
+Layout run 50 is an ECO stage on the routed database of run 48, as ``make b-gds`` rebuilds it
+(``flow/eco_b.tcl``, ``make b-final``, into build/b/eco_flow). The route stage repairs hold before
+its last slew repair and the final route, and the miss shows only after them. The ECO stage times
+the routed wires as sign-off does, with every capacitance of the nominal extraction scaled by 1.12
+at the slow corner and 0.88 at the fast one, in func and shift. It found the miss that sign-off
+reports, at -0.16 ns (func slow, against -0.162 ns at sign-off), and four ends under its margin of
+0.05 ns at the fast corner only:
+
+.. code-block:: text
+
+   eco: 5 ends under 0.05 ns of hold
+   eco: u_stats.u_stat0.u_mem/A_ADDR[3] under the margin in func_slow,func_fast,shift_slow,shift_fast
+   eco: u_stats.s2_row[160]$_DFF_P_/SCD under the margin in func_fast,shift_fast
+   eco: u_stats.u_stat1.u_mem/A_REN under the margin in func_fast,shift_fast
+   eco: u_stats.u_stat1.u_mem/A_MEN under the margin in func_fast,shift_fast
+   eco: u_stats.u_stat0.u_mem/A_WEN under the margin in func_fast,shift_fast
+   eco: 13 sg13g2_decap_8 removed
+   eco: 1 sg13g2_decap_4 removed
+   eco: 5 delay cells added on 10 nets
+   eco: 0 ends miss hold after the ECO
+
+Each of these ends gets one sg13g2_dlygate4sd3_1 in front of its pin (``insert_buffer -load_pins``),
+and the four in front of SRAM pins join their SRAM's channel group. The rows are full of decap
+and fill cells, so each delay cell takes the place of the nearest run of abutting decap and fill
+cells that is wide enough for it, inside its group's region. A decap that would touch the new cell
+is removed as well, since a decap beside a cell placed after the route can break Metal1 spacing
+(M1.b), and the gaps are filled with sg13g2_fill_* cells only. All other cells stay locked through
+legalisation. The wires of the 10 touched nets are removed, and the global and detailed routers
+route them again (one short on Metal2 in the first pass, 0 violations at the end, 0 antenna
+violations). The hold list of the stage starts from the route stage's list and names the five
+cells (four for SRAM pins, one for a scan input).
+
+On the ECO's own timing, u_stat0's A_ADDR[3] went from -0.09 to +0.21 ns of hold at func fast, and
+its setup slack is +5.27 ns at func slow. The worst slew at a touched pin is 0.07 ns of 0.38 ns
+(A_ADDR[3], fast corner), and no touched driver carries more than 0.02 pF of its 0.30 pF limit.
+Three builds from the same route database gave the same DEF and GDS byte for byte (7_route.def
+6c25f67a, hearnet.gds 56b02ce8). The stage and its GDS take 70 to 80 s with 8 threads, against
+622 s for the route stage and GDS.
+
+The sign-off command's slack and electrical checks on run 50 (``--only slack,electrical``, into
+build/b/signoff_only_eco_2) both passed:
+
+.. code-block:: text
+
+   PASS  electrical   19 of 19 items passed, 240 s
+   PASS  slack        42 of 42 items passed, 240 s
+   figures: period_ns=6.51 setup_slack_ns=0.10861 hold_slack_ns=0.068925
+
+The worst hold is now at the fast corner (+0.069 ns, u_stats.resid_value[3]$_SDFF_PP0_/Q to
+u_stats.u_resid0.u_mem/A_DIN[51]), and setup and the worst slew did not move.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Run 48
+     - Run 50
+   * - hold, sign-off, worst
+     - -0.162 ns (u_stat0 A_ADDR[3], every corner)
+     - +0.069 ns (fast corner)
+   * - setup, sign-off, slow corner
+     - +0.109 ns
+     - +0.109 ns
+   * - worst slew at sign-off, slow corner
+     - 0.514 of 0.5952 ns
+     - 0.514 of 0.5952 ns
+   * - hold cells (``make hold-table``)
+     - 2,301, 2.283%
+     - 2,306, 2.288%
+   * - decap cells
+     - 87,460
+     - 87,446
+   * - design area
+     - 2,198,449 um2
+     - 2,198,530 um2
+
+The stage's own hold summary divides by all standard cells with the decap cells (2,460,624 um2),
+so its shares are smaller than those of the hold table, which count as the route stage does.
+
+``make b-checks`` on run 50 stops at the clock report again, on the same two misses as run 48
+(the ECO touched no clock net), and the hold table, the electrical margin and the views were run
+after it with the same variables:
+
+.. code-block:: text
+
+   PASS outline: die area and 318 pin shapes of build/b/eco_flow/7_route.def as frozen
+   PASS scan-check: 8 chains of 1224/1224/1223/1223/1223/1223/1223/1223 flops in build/b/eco_flow/7_route.odb
+   PASS xcheck: RTL and build/eco/synth/hearnet.v, 400 cycles after reset
+   PASS equiv: netlist of build/b/eco_flow/7_route.odb equal to the RTL (172 s)
+   MISS clk_line insertion, func slow: 2.894 ns, limit 2.850 ns
+   MISS clk_line skew with SRAMs, func slow: 0.596 ns, limit 0.500 ns
+   FAIL clock-report: exit 1 after 34 s, see build/b/clk/clock_report.txt
+   FAIL hold-table: exit 1 after 2 s, see build/b/clk/hold/hold_table.txt
+   PASS electrical-margin (21 s)
+   views-check: 12 passed, 0 failed
+
+The route stage now writes its hold list after the last slew and load repair, so the hold table
+finds every cell of the list with its own cell and fails only on its 2% budget, which the five
+delay cells raise from 2.283% to 2.288% (82 um2). The electrical margin keeps 17.2% of the load
+limit and 15.7% of the slew limit in hand at the worst pins, the same pins as in run 48.
+
+Not checked on run 50: the whole sign-off, with DRC (M1.b beside the new cells among it), LVS,
+antennas in the GDS and the static drop. A first build of the stage removed only the decap and fill
+cells under the new cells, so a decap could touch one of them. It passed the same slack and
+electrical checks with the same figures (build/b/signoff_only_eco_1), and the stage was then
+changed to remove those neighbours too, which is run 50 as recorded here.
+
 Hazards of the plan
 -------------------
 
@@ -372,7 +483,7 @@ The route stage's global route of runs 47 and 48 overflowed by 1,290 tracks (wor
 120 before the clock tree, and detailed routing still ended with 0 violations. Where that overflow
 lies was not looked at.
 
-The hold miss at u_stats.u_stat0.u_mem/A_ADDR[3] is open. The net is timed on global routes between
-the last slew repair and the final route, so a hold repair on extracted wires after the final route
-is the likely cure, which needs the decap cells taken out round the new cells and the router run
-once more. No shared stage script of release 1.0 was changed, so release 1.0 was not rebuilt.
+The hold miss at u_stats.u_stat0.u_mem/A_ADDR[3] was open after run 48. The net is timed on global
+routes between the last slew repair and the final route, so run 50 repairs it on extracted wires
+after the final route (see Hold ECO). No shared stage script of release 1.0 was changed, so
+release 1.0 was not rebuilt.

@@ -459,6 +459,15 @@ enable in place of a clock gate.
      - 0
      - 2,211,701
      - b_route.rst
+   * - 50 Hear-Net B hold ECO on the routed database of run 48 (make b-final)
+     - eco
+     - as 48 / +0.11 at sign-off
+     - as 48 / 0.00
+     - +0.07 at sign-off
+     - not reported (10 nets routed again)
+     - 0
+     - 2,198,530
+     - b_route.rst
 
 Run 41 is not a run of the flow: it edits run 40's routed database and places and routes only what
 the edits touch, so it has no global route of its own before a clock tree. Its overflow is that of
@@ -470,7 +479,9 @@ the SRAMs in three columns (``make b-grt``, into build/b/flow). Their pictures a
 ``runs/img/b_place_run42.png`` to ``runs/img/b_place_run45.png``. Runs 46 to 49 take B through its
 own clock tree and route stages (``make b-gds``) from run 45's global route, which was rebuilt with
 the same overflow, and runs 48 and 49 route run 47's clock tree again. Run 48's picture is
-``runs/img/b_route_run48.png``.
+``runs/img/b_route_run48.png``. Run 50 edits run 48's routed database like run 41,
+with a delay cell in front of each end that keeps less than 0.05 ns of hold at sign-off's
+extraction, and its slack is that of the sign-off command's slack check.
 
 The pictures of run 11 are ``runs/img/floorplan_grid.png`` (the spine and the power grid) and
 ``runs/img/placement.png`` (the placed cells without the grid). Those of run 33 are

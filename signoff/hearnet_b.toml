@@ -4,7 +4,7 @@ include = "signoff/hearnet_b.limits.toml"
 design = "build/eco/design.json"
 
 [vars]
-flow = "build/b/flow"
+flow = "build/b/eco_flow"
 synth = "build/eco/synth"
 
 [files]
