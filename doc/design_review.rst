@@ -142,3 +142,110 @@ The parts mark again and wrap of run swap_hold, and its exact write cycle, came 
 
 The reviewer also noted that the interface did not give TAPS as a number, and it now does.
 Of the cases that came out clean, a set while a row goes out, a line reset and a ring reset while SWAP_HOLD is set, STATUS swap busy and ROWS_SENT, swap_last and SWAP_HOLD at 0 throughout are checked in run swap_hold or in every run. A CTRL write during memory clearing and in test mode are checked only as in release 1.0, without SWAP_HOLD.
+
+Hear-Net B: floorplan and clock plan
+------------------------------------
+
+The plan's section on Hear-Net B was reviewed before B's clock tree was built, from the requirements and that section alone, against B's budgets: insertion, skew, hold cells, congestion at the channel ends and IR drop on the new grid.
+Each finding names the failing case, the change that the plan or the flow took from it, and the run that answers it.
+The plan's arithmetic was corrected where the finding showed an error (B1, B14).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Item
+     - Failing case
+     - Severity
+     - Change
+     - Answered by
+   * - B1
+     - the plan added run 40's register spread (0.253 ns) to its mean SRAM advance (0.33 ns) and called it the 0.557 ns skew, which does not add up, and its own split of 0.25 to 0.30 ns of advance and 0.20 ns of spread leaves nothing of 0.50 ns
+     - high
+     - the plan splits the skew into the latest register after the registers' mean and that mean after the earliest SRAM (0.253 and 0.304 ns in sign-off run 5), and the clock stage is judged on both
+     - layout run 48 and its hold ECO, run 50 (runs/b_route.rst, Clock tree): 0.596 ns with the SRAMs, the latest register 0.217 ns after the registers' mean and the earliest clock pin a register 0.378 ns before it; B's 0.50 ns target is missed, the specification's 0.6 ns is met
+   * - B2
+     - a SRAM leaf hung from the channel root is two buffers ahead of its registers' leaves, but the subtree's short hops make that about one level of delay, 0.12 to 0.18 ns, not the two levels the plan counted
+     - medium
+     - the plan gives the structural advance as run 45's estimate measured it (0.186 ns)
+     - layout runs 46 and 47 at the clock stage (0.215 and 0.208 ns) and run 48 routed (0.21 ns mean, 0.11 to 0.30 ns by SRAM)
+   * - B3
+     - the hold budget of 1.5% by cause (1.0 point for the SRAM inputs) leaves no room, because release 1.0's delay cells in front of the SRAM inputs alone took 0.99 points
+     - high
+     - the SRAM-input delay cells stay one for each net, and repair behind them is what must go
+     - layout runs 47 to 50: hold cells 2.27% after routing in run 47 and 2.288% in run 50 (make hold-table), of which 1.62 points serve the SRAM inputs; the 1.5% target and the 2% limit are both missed
+   * - B4
+     - coef2_coef3 sends 383 nets out of its east end in run 44, which at run 40's 3.5 nets per um needs about 29 rows, not 22
+     - medium
+     - the channel keeps 22 rows, and its east end is judged at global and detailed route
+     - layout run 45 (43 tracks of overflow at the channel's east end at global route) and run 48 (detailed routing ends with no violation); the route stage's global route of runs 47 and 48 overflowed by 1,290 tracks, not located
+   * - B5
+     - the channel widths assume each pair sends its nets out of both ends, while in B both macros of a pair serve one unit whose logic stands on one side
+     - medium
+     - the plan counts the nets at each end from the placed cells (run 44: 383 east of coef2_coef3's middle, 291 for coef0_coef1)
+     - layout runs 44 and 45 (Hear-Net B floorplan candidates at placement, Run 44 and Run 45)
+   * - B6
+     - the strip of 238 um between the history and coefficient columns carries the window bus and the multiplier bank's wiring and may overflow
+     - medium
+     - none in the plan; judged at global route
+     - layout run 44 (55 tracks of overflow in the strip) and run 45 (Hear-Net B floorplan candidates at placement)
+   * - B7
+     - the plan builds clk_line's tree anew and says nothing of clk_ring's 0.3 ns insertion match to clk_line in shift
+     - high
+     - B keeps release 1.0's match of clk_ring to clk_line with delay cells at clk_ring's root
+     - layout runs 47 and 48: four delay cells at the ring tree's root; clk_ring's mean 0.158 ns from clk_line's in func and the ring tree 0.166 ns from the line tree in shift (make clock-report)
+   * - B8
+     - the statistics clock gates stand in the channels, so one subtree root for each channel does not hold: each gated net needs a subtree of its own
+     - medium
+     - the channel clock script builds one subtree for each clock net that reaches a channel, gated nets included
+     - layout run 47: 20 channel roots in 8 channels, and 21 clock gates with over 64 loads each drive a buffer tree of their own outside the channels
+   * - B9
+     - the plan does not say how the tree builder treats a channel root, as one sink with a latency or as a pin to balance
+     - medium
+     - the builder sees each channel root as one sink, and the clock report measures the result at the registers
+     - clock estimates on run 45 and runs 46 and 47: kept with dont_touch the subtrees delayed the whole tree by 0.2 to 0.3 ns, so the builder works below them and its buffers are joined back to their channel in three passes
+   * - B10
+     - the 2.85 ns insertion target is set without a derivation from B's trunk length
+     - medium
+     - the plan derives the tree stage's goal from run 40's change between the tree stage and sign-off's extraction (0.14 ns)
+     - layout run 48: the routed tree read 2.894 ns at sign-off's extraction against 2.856 ns at the clock stage (0.038 ns, not 0.14 ns); B's 2.85 ns target is missed, the specification's 3.0 ns is met
+   * - B11
+     - long trunk nets of sg13g2_buf_16 may eat the 15% slew margin at the far end
+     - medium
+     - the trunk gets double width and spacing, and the margin is measured at sign-off's extraction
+     - layout run 48 (make electrical-margin): 15.7% of the slew and 17.2% of the load limit in hand at the worst pins, which are SRAM inputs behind hold cells and a register input, not trunk nets
+   * - B12
+     - decap placed before detailed routing is lost or breaks M1.b where a later ECO places cells
+     - medium
+     - decap goes in before detailed routing, after the last placement change, and DRC at sign-off judges M1.b
+     - layout run 48 (the router started with 660 violations beside the decap cells and ended with none) and run 50 (the ECO removes every decap beside a new cell); sign-off run 7's DRC, with the kit's extra rules, found nothing on run 50
+   * - B13
+     - the drop estimate only scales release 1.0's power by area and does not see B's denser shadow logic under the coefficient column
+     - low
+     - the estimate stays a floorplan figure, and sign-off's IR check with the workload's activity is the answer
+     - sign-off run 7 on layout run 50: 1.106% on VDD and 1.133% on VSS with the workload's activity, against the estimate's 0.94% and 0.97% on run 45's placement
+   * - B14
+     - arithmetic errors in the plan: the skew sum of B1 and the advance counted in levels
+     - low
+     - corrected in the plan
+     - the plan's section Hear-Net B floorplan and clock plan, Clock tree
+   * - B15
+     - the pins move to new edges, so the port budgets' paths to the first and last registers lengthen
+     - medium
+     - the pins stand beside the units they serve (subband input west by capture, coefficient port east by the swap engine)
+     - sign-off run 7 on layout run 50: every port budget met (constrained, 19 of 19) and setup +0.109 ns at the slow corner
+   * - B16
+     - scan is not planned for three columns: chains stitched by location may cross channels and become unbalanced
+     - medium
+     - release 1.0's stitching by location, eight chains balanced within 10%
+     - layout runs 48 and 50: 8 chains of 1,223 or 1,224 flops with lockup latches (make b-check-floorplan), shifted through in make scan-check
+   * - B17
+     - the history column at 17.76 um from the core edge leaves a thin strip of rows west of it that no tap or route can use
+     - low
+     - the slivers between a column and its core edge are hard placement blockages
+     - layout run 45's floorplan check (``make b-check-floorplan``)
+   * - B18
+     - B's tighter targets (2.85 ns, 0.50 ns, 1.5%) are not in the locked limits, so sign-off does not judge them
+     - low
+     - they are project targets, judged by the clock report and the hold table on B's database, and the specification's limits stay the bars
+     - the clock report and the hold table on layout run 50 (``make b-checks``), which fail B's targets while every check of sign-off run 7 but record passed

@@ -312,3 +312,67 @@ The insertion delays and port timing moved by at most 0.06 ns:
 
 The ring ports' SDC takes a register at the mean insertion as its reference pin, which is now u_ring_node.out_word[19] instead of out_word[11], at the same 2.546 ns, and shift mode's is u_shadow.window_5[137] instead of window_5[77].
 The Liberty models, the netlist and the SPEF change with the ECO's cells, so the chip must take all of release 1.1's views together.
+
+Hear-Net B
+----------
+
+Hear-Net B (release 2.0) has release 1.1's function and registers in a die of 2137.44 x 1640.52 um (1.303:1) in place of 2070.72 x 1693.44 um, with its own pins, clock trees and views.
+``make b-checks`` builds its views from layout run 50 into build/b/views/ the same way, and B's figures in this section come from their summary, which reads sign-off run 7 on the same database.
+The views check passed on them (12 of 12), with 212 ports as in release 1.1.
+Release 1.1's figures below come from its views in release 1.1's release run.
+B is not yet releasable, because its hold-fix cells exceed the specification's 2% (README, Hear-Net B), so these views serve floorplanning at the chip level, not tape-out.
+
+The pins move with the floorplan, so a chip that takes B needs its LEF, not release 1.1's:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Interface
+     - Edge
+     - Place
+   * - sb_* (subband input)
+     - west
+     - centred at y = 1180 um
+   * - coef_* (coefficient port)
+     - east
+     - centred at y = 1417.50 um
+   * - clk_line, clk_scan, clk_ring
+     - south
+     - from x = 27.68 um, 19.2 um apart
+   * - resets, test_mode, scan_en, scan_in, scan_out, ring ports
+     - south
+     - from x = 85.28 um
+   * - VDD, VSS
+     - north and south
+     - 54 and 52 TopMetal1 shapes, half on each edge
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.1
+     - Hear-Net B
+   * - clk_line insertion, mean over its registers, func slow and fast (ns)
+     - 2.575 and 1.055
+     - 2.549 and 1.062
+   * - clk_ring insertion, mean over its registers, func slow and fast (ns)
+     - 2.546 and 1.056
+     - 2.700 and 1.146
+   * - clk_scan insertion, mean over its registers, shift slow and fast (ns)
+     - 2.724 and 1.101
+     - 2.692 and 1.107
+   * - sb_* inputs, latest arrival, func slow (ns, budget 2.60)
+     - 5.24
+     - 5.13
+   * - coef_ready, latest arrival, func slow (ns, budget 3.40)
+     - 4.20
+     - 4.06
+   * - coef_* outputs, latest, func slow (ns, budget 3.11)
+     - 1.92
+     - 0.92
+   * - IR drop (mV)
+     - 14.858
+     - 13.598
+   * - hold-fix cells, share of standard-cell area
+     - 1.827%
+     - 2.288%
