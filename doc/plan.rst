@@ -786,3 +786,10 @@ In run 40 the 824 delay cells in front of the SRAM inputs took 0.99 points and t
 The delay cell stays, one for each data, mask and address net in front of its macro pins, since the SRAM's hold time (about 1.0 ns at the slow corner for a sharp data edge) is well beyond what the advance can give, and the 0.30 points of repair behind it must go: with the structural advance every SRAM stands at the same distance from its registers in the tree, and each net's delay cell stands in the channel beside its pins.
 The scan and other causes shrink with a tighter register tree.
 Decap cells are placed before detailed routing, and fill cells only where no decap fits.
+
+As built (layout runs 46 to 50, runs/b_route.rst), the clock stage differs from this plan in three ways.
+Every clock gate with over 64 registers drives them through a buffer tree of its own from the middle of its loads, because the tree builder reached the gates of the shadow filter and the statistics up to 1.75 ns before its last register.
+The builder works below the channel subtrees and its buffers are joined back to their channel, because subtrees kept from it made the whole tree 0.2 to 0.3 ns later.
+The trunk keeps the default rule.
+The routed tree of run 50 misses the plan's 2.85 ns and 0.50 ns (2.894 and 0.596 ns), and hold cells came to 2.288%, over the budget above and the specification's 2%.
+The early registers behind the gates' buffer trees set the skew, so there is no room for the larger SRAM advance that would save hold cells.
