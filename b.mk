@@ -9,7 +9,7 @@ B_ECO_FLOW ?= $(B_DIR)/eco_flow
 B_NETLIST := $(ECO_NETLIST)
 
 .PHONY: b-floorplan b-scan b-pdn b-place b-grt b-cts b-route b-gds b-eco b-final b-flow b-pictures \
-	b-check-floorplan b-clock-estimate b-ir-estimate b-checks b-signoff
+	b-check-floorplan b-clock-estimate b-ir-estimate b-checks b-views b-signoff
 
 b-floorplan: $(B_FLOW)/1_floorplan.odb
 b-scan: $(B_FLOW)/2_scan.odb
@@ -161,6 +161,9 @@ B_CHECK_VARS = FLOW_OUT=$(B_ECO_FLOW) NETLIST=$(B_NETLIST) RTL="$(ECO_RTL)" CHEC
 b-checks: $(B_ECO_FLOW)/hearnet.gds
 	$(MAKE) b-check-floorplan
 	$(MAKE) -k outline-check scan-check xcheck equiv clock-report hold-table electrical-margin views-check $(B_CHECK_VARS)
+
+b-views: $(B_ECO_FLOW)/hearnet.gds
+	$(MAKE) views $(B_CHECK_VARS)
 
 b-signoff: $(B_ECO_FLOW)/hearnet.gds
 	$(SIGNOFF) run $(B_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(B_SIGNOFF_OUT)

@@ -7,7 +7,7 @@ SIGNOFF_OUT ?= build/signoff/hearnet
 # --record renews runs/signoff.csv, --release applies the release bars
 SIGNOFF_FLAGS ?=
 
-.PHONY: ci ci-eco ci-b ci-model ci-bench ci-flow ci-early ci-checks flow-checks flow-gate flow-gate-bad signoff release
+.PHONY: ci ci-eco ci-b ci-model ci-bench ci-flow ci-early ci-checks flow-checks flow-gate flow-gate-bad signoff signoff-layouts signoff-layout-release release
 
 ci: ci-model ci-bench ci-flow ci-early ci-checks ci-eco ci-b
 
@@ -58,12 +58,18 @@ ci-checks: check-floorplan outline-check outline-check-bad floorplan-fit-bad vie
 # Everything from a clean checkout to GDS, then the whole sign-off, the project's checks and the
 # views, for release 1.0, then for the ECO of release 1.1 on it, then for Hear-Net B
 signoff:
-	$(MAKE) flow FLOW_LAST=gds
+	$(MAKE) -j 2 signoff-layouts
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)
 	$(MAKE) ci-checks
 	$(MAKE) views-summary VIEWS_SIGNOFF_REPORT=$(SIGNOFF_OUT)/report.json
 	$(MAKE) eco-signoff
 	$(MAKE) b-signoff
+
+# Release 1.0's layout and B's are independent, so they run side by side.
+signoff-layouts: signoff-layout-release b-flow
+
+signoff-layout-release:
+	$(MAKE) flow FLOW_LAST=gds
 
 release:
 	$(MAKE) signoff SIGNOFF_FLAGS=--release SIGNOFF_OUT=build/signoff/release ECO_SIGNOFF_OUT=build/signoff/release_eco \
