@@ -553,3 +553,9 @@ Sign-off runs
      - +0.157 / +0.063 for both
      - none
      - release_1_1.rst
+   * - 7
+     - Hear-Net B, run 50, in a working build with the B scripts of 54c8803
+     - FAIL, 29 passed; record could not run, because runs/signoff.csv held no row for hearnet_b
+     - +0.109 / +0.069
+     - none
+     - signoff_run7.rst

@@ -1,0 +1,79 @@
+Sign-off runs 7 and 8: Hear-Net B
+=================================
+
+Both runs judge layout run 50, Hear-Net B after its hold ECO (runs/b_route.rst), with
+``signoff run signoff/hearnet_b.toml -j 8`` in the working build of commit 0681813 with the
+changes of commit 54c8803, whose B scripts and settings are those committed there. That build
+rebuilt run 50 from run 48's route database byte for byte three times:
+
+.. code-block:: text
+
+   6c25f67a81fc480d4a684a8c49a9af24a3b112cbeea7c16456567a3a8c1b8812  build/b/eco_flow/7_route.def
+   56b02ce837270d9b4a2ee86f3ec1241386ece64fa3f360c513cf268ad3b2efa9  build/b/eco_flow/hearnet.gds
+
+Neither run started from a clean clone. B's release run, ``make release`` on all three
+configurations, has not been run.
+
+Sign-off run 7
+--------------
+
+Every check passed but record, which could not run because runs/signoff.csv held no row for
+hearnet_b yet. The run took 3,789 s, most of it in the kit's extra DRC rules.
+
+.. code-block:: text
+
+   PASS  bench        17 of 17 items passed, 82 s
+   PASS  antenna      1 of 1 items passed, 130 s
+   PASS  equiv        6 of 6 items passed, 192 s
+   PASS  electrical   19 of 19 items passed, 250 s
+   PASS  slack        42 of 42 items passed, 252 s
+   PASS  power        5 of 5 items passed, 494 s
+   PASS  lvs          11 of 11 items passed, 1081 s
+   PASS  routing      6 of 6 items passed, 1620 s
+   PASS  gatesim      24 of 24 items passed, 1622 s
+   PASS  ir           2 of 2 items passed, 1952 s
+   PASS  mutants      2 of 2 items passed, 2010 s
+   PASS  drc          3 of 3 items passed, 3781 s
+   PASS  goals        6 of 6 items passed, 0 s
+   ERROR record       0 of 1 items passed, 0 s
+           error run: runs/signoff.csv has no row for hearnet_b: run once with --record, and commit it
+   SIGNOFF FAIL hearnet_b (not signed off): 29 passed; failed: record; not applicable: frozen, rebuilt, levels, faults
+
+Its figures:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Hear-Net B, run 50
+     - Release 1.1, run 41 (release 1.1's release run)
+   * - die, aspect
+     - 2137.44 x 1640.52 um, 3,506,513 um2, 1.303
+     - 2070.72 x 1693.44 um, 1.22
+   * - placed cells, utilisation
+     - 85,351, 63.7%
+     - 83,046, 62.4%
+   * - setup / hold slack, worst corner (ns)
+     - +0.109 / +0.069
+     - +0.157 / +0.063
+   * - worst slew, slow corner
+     - 0.514 of 0.5952 ns (u_capture.u_hist1.u_mem/A_REN)
+     - 0.501 of 0.5952 ns
+   * - IR drop, VDD / VSS (limit 3%)
+     - 1.106% / 1.133%
+     - 1.073% / 1.238%
+   * - power (mW)
+     - 209.79, of which 38.08 in the clock
+     - 200.21, of which 32.60 in the clock
+   * - wire length (m)
+     - 5.84
+     - 5.79
+
+DRC ran the kit's 862 rules, its extra rules among them, and found nothing, so rule M1.b beside the
+87,446 decap cells is clean. Density was not checked.
+
+Sign-off run 8
+--------------
+
+Sign-off run 8 is the same command with ``--record``, so that runs/signoff.csv gains its row for
+hearnet_b, on the same files.
