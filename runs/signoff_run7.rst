@@ -77,3 +77,18 @@ Sign-off run 8
 
 Sign-off run 8 is the same command with ``--record``, so that runs/signoff.csv gains its row for
 hearnet_b, on the same files.
+
+CI
+--
+
+``.ci/run`` in a fresh clone of commit 61d37a9, with build/ linked to an empty folder and an empty
+HOME, ended with exit code 0 after 2,516 s by its own timer. It now ends with Hear-Net B's
+floorplan and scan check (``make ci-b``), which found B's placement as in the working build:
+
+.. code-block:: text
+
+   floorplan check: 0 failures, 78530 cells, utilisation 0.598, chains [1223, 1223, 1223, 1223, 1223, 1223, 1224, 1224]
+   floorplan check: the bad case failed, as it must
+
+Sign-off run 8 ran beside it with 12 jobs for its whole length, so the 2,516 s say nothing of CI's
+30-minute aim. CI alone took 1,566 s before B joined it (sign-off run 6's record).
