@@ -248,4 +248,4 @@ The plan's arithmetic was corrected where the finding showed an error (B1, B14).
      - B's tighter targets (2.85 ns, 0.50 ns, 1.5%) are not in the locked limits, so sign-off does not judge them
      - low
      - they are project targets, judged by the clock report and the hold table on B's database, and the specification's limits stay the bars
-     - the clock report and the hold table on layout run 50 (``make b-checks``), which fail B's targets while every check of sign-off run 7 but record passed
+     - the clock report and the hold table on layout run 50 (``make b-checks``), which fail B's targets while sign-off run 8 gave SIGNOFF PASS

@@ -559,3 +559,9 @@ Sign-off runs
      - +0.109 / +0.069
      - none
      - signoff_run7.rst
+   * - 8
+     - Hear-Net B, run 50, the same build and files as run 7, with --record
+     - PASS, 29 passed (record written, not compared)
+     - +0.109 / +0.069
+     - none
+     - signoff_run7.rst

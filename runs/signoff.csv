@@ -14,6 +14,22 @@ hearnet,setup_slack_ns,0.156649
 hearnet,synth_cells,64674
 hearnet,timed_endpoints,44066
 hearnet,wire_length_um,5.78166e+06
+hearnet_b,bench_cycles_per_sample,2
+hearnet_b,bench_swap_latency_cycles,4
+hearnet_b,cell_area_um2,1.4063e+06
+hearnet_b,core_area_um2,3.44923e+06
+hearnet_b,die_area_um2,3.50651e+06
+hearnet_b,die_aspect,1.3029
+hearnet_b,excepted_endpoints,220
+hearnet_b,exceptions,14
+hearnet_b,hold_slack_ns,0.068925
+hearnet_b,max_delays_ns,6
+hearnet_b,period_ns,6.51
+hearnet_b,power_mw,209.793
+hearnet_b,setup_slack_ns,0.108614
+hearnet_b,synth_cells,64930
+hearnet_b,timed_endpoints,44074
+hearnet_b,wire_length_um,5.83732e+06
 hearnet_eco,bench_cycles_per_sample,2
 hearnet_eco,bench_swap_latency_cycles,4
 hearnet_eco,cell_area_um2,1.36176e+06

@@ -75,8 +75,27 @@ DRC ran the kit's 862 rules, its extra rules among them, and found nothing, so r
 Sign-off run 8
 --------------
 
-Sign-off run 8 is the same command with ``--record``, so that runs/signoff.csv gains its row for
-hearnet_b, on the same files.
+Sign-off run 8 is the same command with ``--record`` and 12 jobs on the same files, so that
+runs/signoff.csv gains its rows for hearnet_b. It ended with exit code 0 after 3,665 s and gave
+SIGNOFF PASS, with the same figures as run 7:
+
+.. code-block:: text
+
+   PASS  slack        42 of 42 items passed, 307 s
+   PASS  gatesim      24 of 24 items passed, 537 s
+   PASS  lvs          11 of 11 items passed, 1166 s
+   PASS  ir           2 of 2 items passed, 1204 s
+   PASS  drc          3 of 3 items passed, 3656 s
+   PASS  goals        6 of 6 items passed, 0 s
+   N/A   record       16 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS hearnet_b: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+The project's checks on the same database (``make b-checks``) passed the floorplan, outline, scan
+shift on all eight chains, four-state reset, equivalence with the patched RTL (184 s), electrical
+margin (15.7% of the slew and 17.2% of the load limit in hand) and views (12 of 12), and failed the
+clock report on B's own targets (2.894 ns against 2.85 ns, 0.596 ns against 0.50 ns) and the hold
+table (2.288% against the specification's 2%). B is therefore signed off by the sign-off command
+but not releasable, as the README's Release 2.0 section says.
 
 CI
 --
