@@ -13,6 +13,7 @@ source $::env(FLOW_OUT)/floorplan_geometry.tcl
 source flow/regions.tcl
 source flow/buffer_tree.tcl
 source flow/channel_clock.tcl
+source flow/clock_balance.tcl
 find_channel_groups
 
 # Hold cells from placement
@@ -51,6 +52,11 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 report_tree clk_line
 report_tree clk_ring
+
+# Late branches shortened, registers and SRAM clock pins evened out under the latest register
+balance_clock clk_line $::env(B_CTS_BALANCE_SKEW) sg13g2_buf_8 3 8 $::env(B_CTS_BALANCE_CEILING) 300
+detailed_placement
+estimate_parasitics -placement
 
 # Ring tree insertion
 set ring_mux [get_cells -hierarchical u_clk_ring_mux.u_cell]

@@ -20,7 +20,7 @@ route_adjustments
 global_route -congestion_report_file $::env(FLOW_OUT)/7_route_congestion.rpt -verbose
 read_modes
 estimate_parasitics -global_routing
-set misses [hold_misses $::env(ROUTE_HOLD_MARGIN)]
+set misses [hold_misses $::env(B_ROUTE_HOLD_MARGIN)]
 set before [instance_names]
 
 # Repair on global routes
@@ -52,13 +52,13 @@ detailed_route -output_drc $::env(FLOW_OUT)/7_route_drc.rpt -bottom_routing_laye
 # Sign-off extracts the slow corner with the upper and the fast corner with the lower RC, about
 # 11% from the nominal extraction here. In run 25 that cost 0.30 ns of setup and 0.07 ns of hold,
 # so both checks keep a margin.
-set misses [hold_misses $::env(ROUTE_HOLD_MARGIN)]
+set misses [hold_misses $::env(B_ROUTE_HOLD_MARGIN)]
 set before [instance_names]
 # Cells added here stay where the repair puts them, which can be far from their load, so the
 # weakest buffers and the delay cells are barred from this repair.
 set_dont_use {sg13g2_sdf* sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_dlh* sg13g2_dll*
     sg13g2_buf_1 sg13g2_buf_2 sg13g2_dlygate*}
-repair_routed $::env(ROUTE_SETUP_MARGIN) $::env(ROUTE_HOLD_MARGIN) $::env(CTS_DESIGN_MARGIN)
+repair_routed $::env(ROUTE_SETUP_MARGIN) $::env(B_ROUTE_HOLD_MARGIN) $::env(CTS_DESIGN_MARGIN)
 record_hold_cells $before {} $misses
 
 # Slew and load on the routed wires
@@ -76,8 +76,8 @@ global_route -end_incremental
 detailed_route -output_drc $::env(FLOW_OUT)/7_route_drc.rpt -bottom_routing_layer Metal2 \
     -top_routing_layer Metal5 -verbose 1
 extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules {*}$layout_extract_options
-set misses [hold_misses $::env(ROUTE_HOLD_MARGIN)]
-repair_routed $::env(ROUTE_SETUP_MARGIN) $::env(ROUTE_HOLD_MARGIN) $::env(CTS_DESIGN_MARGIN)
+set misses [hold_misses $::env(B_ROUTE_HOLD_MARGIN)]
+repair_routed $::env(ROUTE_SETUP_MARGIN) $::env(B_ROUTE_HOLD_MARGIN) $::env(CTS_DESIGN_MARGIN)
 record_hold_cells $before {} $misses
 
 # Slew and load once more

@@ -24,7 +24,19 @@ B_CTS_OPTIONS := -tree_buf sg13g2_buf_16
 B_CTS_GATE_LOADS := 64
 B_CTS_CLUSTER_DIAMETER := 100
 
+# After the tree builder, branches whose registers arrive later than B_CTS_BALANCE_CEILING at the
+# estimate lose a single-load clock buffer each. Registers more than B_CTS_BALANCE_SKEW under the
+# latest register then get a clock buffer in front of them, and each SRAM's leaf buffer is sized
+# so that the SRAM comes as early as that floor allows, which gives the SRAMs their advance.
+B_CTS_BALANCE_CEILING := 2.78
+B_CTS_BALANCE_SKEW := 0.45
+
 # Route
+# Hold repair on the routed wires keeps B_ROUTE_HOLD_MARGIN in hand on the nominal extraction. The
+# hold ECO then times every end at sign-off's extraction and pads those under B_ECO_HOLD_MARGIN, so
+# the route stage needs less in hand than release 1.0's ROUTE_HOLD_MARGIN. With 0.1 ns, hold cells
+# took 2.283% of the standard-cell area in run 48, and with 0.05 ns 1.756% in run 54 (hold table).
+B_ROUTE_HOLD_MARGIN := 0.05
 # Decap cells with their capacitance in fF. Neither the Liberty nor the LEF gives one, so it is
 # taken from an AC simulation of the kit's cell netlist at 1.2 V (flow/decap_cap.sp).
 B_DECAP_CELLS := sg13g2_decap_8 35.5 sg13g2_decap_4 17.9
@@ -36,7 +48,7 @@ B_ECO_HOLD_MARGIN := 0.05
 B_ECO_HOLD_CELL := sg13g2_dlygate4sd3_1
 B_ECO_SEARCH := 60
 
-B_CTS_SETTINGS := B_CTS_OPTIONS B_CTS_GATE_LOADS B_CTS_CLUSTER_DIAMETER
-B_ROUTE_SETTINGS := B_DECAP_CELLS
+B_CTS_SETTINGS := B_CTS_OPTIONS B_CTS_GATE_LOADS B_CTS_CLUSTER_DIAMETER B_CTS_BALANCE_CEILING B_CTS_BALANCE_SKEW
+B_ROUTE_SETTINGS := B_ROUTE_HOLD_MARGIN B_DECAP_CELLS
 B_ECO_SETTINGS := B_ECO_HOLD_MARGIN B_ECO_HOLD_CELL B_ECO_SEARCH
 export $(B_CTS_SETTINGS) $(B_ROUTE_SETTINGS) $(B_ECO_SETTINGS)
