@@ -151,7 +151,7 @@ b-ir-estimate: $(B_FLOW)/4_place.odb flow/ir_estimate.tcl
 # SRAMs) and the electrical margin against 15% of each limit.
 B_CONFIG := signoff/hearnet_b.toml
 B_SIGNOFF_OUT ?= build/signoff/hearnet_b
-B_LAYOUT_RUN := 55
+B_LAYOUT_RUN := 57
 B_CHECK_VARS = FLOW_OUT=$(B_ECO_FLOW) NETLIST=$(B_NETLIST) RTL="$(ECO_RTL)" CHECK_DIR=$(B_DIR)/checks \
 	EQ_DIR=$(B_DIR)/eq CLK_DIR=$(B_DIR)/clk MARGIN_DIR=$(B_DIR)/margin VIEWS_DIR=$(B_DIR)/views \
 	VIEWS_LAYOUT_RUN=$(B_LAYOUT_RUN) VIEWS_SIGNOFF_REPORT=$(B_SIGNOFF_OUT)/report.json \
