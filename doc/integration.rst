@@ -317,10 +317,10 @@ Hear-Net B
 ----------
 
 Hear-Net B (release 2.0) has release 1.1's function and registers in a die of 2137.44 x 1640.52 um (1.303:1) in place of 2070.72 x 1693.44 um, with its own pins, clock trees and views.
-``make b-checks`` builds its views from layout run 50 into build/b/views/ the same way, and B's figures in this section come from their summary, which reads sign-off run 7 on the same database.
+``make b-checks`` builds its views from layout run 57 into build/b/views/ the same way, and B's figures in this section come from their summary in release 2.0's release run, which reads that run's sign-off of the same database.
 The views check passed on them (12 of 12), with 212 ports as in release 1.1.
 Release 1.1's figures below come from its views in release 1.1's release run.
-B is not yet releasable, because its hold-fix cells exceed the specification's 2% (README, Hear-Net B), so these views serve floorplanning at the chip level, not tape-out.
+B's hold-fix cells (1.783%) are now within the specification's 2%, and B gave SIGNOFF PASS under the release bars in release 2.0's release run, so these views are release 2.0's.
 
 The pins move with the floorplan, so a chip that takes B needs its LEF, not release 1.1's:
 
@@ -354,25 +354,25 @@ The pins move with the floorplan, so a chip that takes B needs its LEF, not rele
      - Hear-Net B
    * - clk_line insertion, mean over its registers, func slow and fast (ns)
      - 2.575 and 1.055
-     - 2.549 and 1.062
+     - 2.555 and 1.042
    * - clk_ring insertion, mean over its registers, func slow and fast (ns)
      - 2.546 and 1.056
-     - 2.700 and 1.146
+     - 2.691 and 1.143
    * - clk_scan insertion, mean over its registers, shift slow and fast (ns)
      - 2.724 and 1.101
-     - 2.692 and 1.107
+     - 2.681 and 1.082
    * - sb_* inputs, latest arrival, func slow (ns, budget 2.60)
      - 5.24
-     - 5.13
+     - 5.12
    * - coef_ready, latest arrival, func slow (ns, budget 3.40)
      - 4.20
-     - 4.06
+     - 4.14
    * - coef_* outputs, latest, func slow (ns, budget 3.11)
      - 1.92
      - 0.92
    * - IR drop (mV)
      - 14.858
-     - 13.598
+     - 13.535
    * - hold-fix cells, share of standard-cell area
      - 1.827%
-     - 2.288%
+     - 1.783%

@@ -790,6 +790,10 @@ Decap cells are placed before detailed routing, and fill cells only where no dec
 As built (layout runs 46 to 50, runs/b_route.rst), the clock stage differs from this plan in three ways.
 Every clock gate with over 64 registers drives them through a buffer tree of its own from the middle of its loads, because the tree builder reached the gates of the shadow filter and the statistics up to 1.75 ns before its last register.
 The builder works below the channel subtrees and its buffers are joined back to their channel, because subtrees kept from it made the whole tree 0.2 to 0.3 ns later.
-The trunk keeps the default rule.
+The trunk kept the default rule up to run 56.
 The routed tree of run 50 misses the plan's 2.85 ns and 0.50 ns (2.894 and 0.596 ns), and hold cells came to 2.288%, over the budget above and the specification's 2%.
 The early registers behind the gates' buffer trees set the skew, so there is no room for the larger SRAM advance that would save hold cells.
+Layout run 55 (runs/b_clock_balance.rst) adds a balance after the tree builder: late branches lose a single-load buffer, each SRAM's leaf buffer is sized towards a floor 0.45 ns under the latest register, and registers under that floor get a clock buffer.
+B's route stage repairs hold with 0.05 ns in hand, since the hold ECO pads every end under 0.05 ns at sign-off's extraction after it.
+Layout run 57, release 2.0, adds the trunk's double width and spacing to every clk_line net above the last buffers before the registers and SRAMs.
+Routed, run 57 gives 2.858 ns of insertion, 0.523 ns of skew with the SRAMs and hold cells of 1.783% (release 2.0's release run), within the specification's limits and still outside the plan's 2.85 ns, 0.50 ns and 1.5%.

@@ -468,6 +468,74 @@ enable in place of a clock gate.
      - 0
      - 2,198,530
      - b_route.rst
+   * - 51 Hear-Net B clock balance, SRAM clock pins behind buffers too
+     - cts
+     - +0.31 / +0.15 / -
+     - 0.00 / 0.00 / -
+     -
+     - 120
+     -
+     - not kept
+     - b_clock_balance.rst
+   * - 52 SRAM leaves moved up their branch and sized, early registers raised
+     - eco
+     - +0.31 / +0.15 / +0.37
+     - 0.00 / 0.00 / 0.00
+     - +0.02
+     - 120
+     - 0
+     - not kept
+     - b_clock_balance.rst
+   * - 53 52 with single-load buffers taken out of late branches
+     - eco
+     - +0.31 / +0.15 / +0.37
+     - 0.00 / 0.00 / 0.00
+     - +0.02
+     - 120
+     - 0
+     - not kept
+     - b_clock_balance.rst
+   * - 54 run 50's clock stage, route hold margin 0.05 ns
+     - eco
+     - +0.31 / +0.15 / +0.39
+     - 0.00 / 0.00 / 0.00
+     - +0.05
+     - 120
+     - 0
+     - not kept
+     - b_clock_balance.rst
+   * - 55 53's balance without moving SRAM leaves, route hold margin 0.05 ns (kept)
+     - eco
+     - +0.31 / +0.15 / +0.40
+     - 0.00 / 0.00 / 0.00
+     - +0.05
+     - 120
+     - 0
+     - 2,199,702
+     - b_clock_balance.rst
+   * - 56 55 with late branches down to 2.74 ns, 6 threads
+     - eco
+     - +0.31 / +0.15 / +0.39
+     - 0.00 / 0.00 / 0.00
+     - +0.05
+     - 120
+     - 0
+     - 2,216,246
+     - b_clock_balance.rst
+   * - 57 55 with clk_line's trunk at double width and spacing (release 2.0)
+     - eco
+     - +0.31 / +0.15 / +0.42
+     - 0.00 / 0.00 / 0.00
+     - +0.05
+     - 120
+     - 0
+     - 2,193,069
+     - b_clock_balance.rst
+
+Runs 51 to 57 rebuilt Hear-Net B from an empty build folder on another machine, the same scripts
+up to global route giving run 45's overflow and slack again, and change only B's clock and route
+stages. Their routed slack and hold are the route stage's own, on the nominal extraction, before
+the hold ECO; the areas of runs 51 to 54 were not kept, and those of runs 55 to 57 are after the ECO.
 
 Run 41 is not a run of the flow: it edits run 40's routed database and places and routes only what
 the edits touch, so it has no global route of its own before a clock tree. Its overflow is that of
