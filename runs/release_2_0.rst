@@ -154,4 +154,13 @@ Every figure comes from this run: the sign-off reports, ``make clock-report`` (s
 Not run
 -------
 
-CI was not run on these commits. Dynamic supply noise is not judged by sign-off and was not analysed.
+``make signoff`` was not run on its own: it is the same sequence without the release bars.
+Dynamic supply noise is not judged by sign-off and was not analysed.
+
+CI
+--
+
+``env HOME= bash .ci/run`` in a fresh clone of commit 8a9b5b0, with build/ linked to an empty
+folder, ended with exit code 0 after 1,299 s by its own timer, with no other job on the machine.
+That includes Hear-Net B's floorplan and scan check on its placement, so CI with B keeps its
+30-minute aim; B's clock tree, route and ECO stay with ``make signoff``.
