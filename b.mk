@@ -146,9 +146,11 @@ b-ir-estimate: $(B_FLOW)/4_place.odb flow/ir_estimate.tcl
 	@grep -E "^Net|^Percentage drop|^Worstcase IR" $(B_FLOW)/ir_estimate.log
 
 # Checks of B
-# The project's checks run on B's database after the hold ECO with folders of their own, the
-# clock report against B's targets (2.85 ns of clk_line insertion and 0.50 ns of skew with the
-# SRAMs) and the electrical margin against 15% of each limit.
+# The project's checks run on B's database after the hold ECO with folders of their own. The
+# clock report and the hold table hold B to the specification's bars and to B's own targets
+# (2.85 ns of clk_line insertion, 0.50 ns of skew with the SRAMs and 1.5% of hold-only cells),
+# whose misses signoff/pending lists, and the electrical margin is 15% of each limit. The clock
+# report and the views take sign-off's extraction of the same layout.
 B_CONFIG := signoff/hearnet_b.toml
 B_SIGNOFF_OUT ?= build/signoff/hearnet_b
 B_LAYOUT_RUN := 57
@@ -156,16 +158,23 @@ B_CHECK_VARS = FLOW_OUT=$(B_ECO_FLOW) NETLIST=$(B_NETLIST) RTL="$(ECO_RTL)" CHEC
 	EQ_DIR=$(B_DIR)/eq CLK_DIR=$(B_DIR)/clk MARGIN_DIR=$(B_DIR)/margin VIEWS_DIR=$(B_DIR)/views \
 	VIEWS_LAYOUT_RUN=$(B_LAYOUT_RUN) VIEWS_SIGNOFF_REPORT=$(B_SIGNOFF_OUT)/report.json \
 	VIEWS_HOLD_TABLE=$(B_DIR)/clk/hold/hold_table.txt OUTLINE_REFERENCE=tests/cases/outline_b_frozen.txt \
-	CLOCK_LIMITS="--line-insertion 2.85 --line-skew 0.50" MARGIN_PERCENT=15
+	TARGETS_CONFIG=hearnet_b CLOCK_TARGETS="--target line_insertion=2.85 --target line_skew=0.50" \
+	HOLD_TARGETS="--target hold_cells=1.5" MARGIN_PERCENT=15 CLOCK_PARASITICS=$(B_SIGNOFF_OUT) \
+	VIEWS_PARASITICS=$(B_SIGNOFF_OUT) VIEWS_CLOCK_RECORDS=$(B_DIR)/clk/arrivals.tsv
 
 b-checks: $(B_ECO_FLOW)/hearnet.gds
-	$(MAKE) b-check-floorplan
-	$(MAKE) -k outline-check scan-check xcheck equiv clock-report hold-table electrical-margin views-check $(B_CHECK_VARS)
+	@failed=; \
+	$(MAKE) b-check-floorplan || failed="$$failed floorplan"; \
+	$(MAKE) -k outline-check scan-check xcheck equiv clock-report hold-table electrical-margin views-check $(B_CHECK_VARS) \
+		|| failed="$$failed checks"; \
+	if [ -n "$$failed" ]; then echo "FAIL b-checks:$$failed"; exit 1; fi
 
 b-views: $(B_ECO_FLOW)/hearnet.gds
 	$(MAKE) views $(B_CHECK_VARS)
 
 b-signoff: $(B_ECO_FLOW)/hearnet.gds
-	$(SIGNOFF) run $(B_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(B_SIGNOFF_OUT)
-	$(MAKE) b-checks
-	$(MAKE) views-summary $(B_CHECK_VARS)
+	@failed=; \
+	$(SIGNOFF) run $(B_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(B_SIGNOFF_OUT) || failed="$$failed sign-off"; \
+	$(MAKE) b-checks || failed="$$failed checks"; \
+	$(MAKE) views-summary $(B_CHECK_VARS) || failed="$$failed views-summary"; \
+	if [ -n "$$failed" ]; then echo "FAIL b-signoff:$$failed"; exit 1; fi

@@ -87,10 +87,13 @@ $(ECO_FLOW)/hearnet.gds: $(ECO_FLOW)/7_route.odb flow/gds.py
 endif
 
 # Checks of the ECO
-# The project's checks run on the ECO database with folders of their own.
+# The project's checks run on the ECO database with folders of their own, and the clock report
+# and the views take sign-off's extraction of it.
 ECO_CHECK_VARS = FLOW_OUT=$(ECO_FLOW) NETLIST=$(ECO_NETLIST) RTL="$(ECO_RTL)" CHECK_DIR=$(ECO_DIR)/checks \
 	EQ_DIR=$(ECO_DIR)/eq CLK_DIR=$(ECO_DIR)/clk MARGIN_DIR=$(ECO_DIR)/margin VIEWS_DIR=$(ECO_DIR)/views VIEWS_LAYOUT_RUN=41 \
-	VIEWS_SIGNOFF_REPORT=$(ECO_SIGNOFF_OUT)/report.json VIEWS_HOLD_TABLE=$(ECO_DIR)/clk/hold/hold_table.txt
+	VIEWS_SIGNOFF_REPORT=$(ECO_SIGNOFF_OUT)/report.json VIEWS_HOLD_TABLE=$(ECO_DIR)/clk/hold/hold_table.txt \
+	TARGETS_CONFIG=hearnet_eco CLOCK_PARASITICS=$(ECO_SIGNOFF_OUT) VIEWS_PARASITICS=$(ECO_SIGNOFF_OUT) \
+	VIEWS_CLOCK_RECORDS=$(ECO_DIR)/clk/arrivals.tsv
 
 eco-bench: $(ECO_DESIGN)
 	$(SIGNOFF) run $(ECO_CONFIG) -j $(SIGNOFF_JOBS) --only lock,design,bench,coverage,mutants --out build/signoff_eco_ci
@@ -117,15 +120,17 @@ eco-fault-late: $(ECO_DESIGN)
 	@echo "PASS eco-fault-late: run swap_hold fails with SWAP_HOLD one cycle late"
 
 eco-checks: $(ECO_FLOW)/hearnet.gds
-	$(MAKE) outline-check scan-check xcheck equiv clock-report hold-table electrical-margin views-check $(ECO_CHECK_VARS)
+	$(MAKE) -k outline-check scan-check xcheck equiv clock-report hold-table electrical-margin views-check $(ECO_CHECK_VARS)
 
 eco-views: $(ECO_FLOW)/hearnet.gds
 	$(MAKE) views $(ECO_CHECK_VARS)
 
 eco-signoff: $(ECO_FLOW)/hearnet.gds
-	$(SIGNOFF) run $(ECO_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(ECO_SIGNOFF_OUT)
-	$(MAKE) eco-checks
-	$(MAKE) views-summary $(ECO_CHECK_VARS)
+	@failed=; \
+	$(SIGNOFF) run $(ECO_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(ECO_SIGNOFF_OUT) || failed="$$failed sign-off"; \
+	$(MAKE) eco-checks || failed="$$failed checks"; \
+	$(MAKE) views-summary $(ECO_CHECK_VARS) || failed="$$failed views-summary"; \
+	if [ -n "$$failed" ]; then echo "FAIL eco-signoff:$$failed"; exit 1; fi
 
 # Pictures of the ECO
 eco-pictures: $(ECO_FLOW)/hearnet.gds

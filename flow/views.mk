@@ -14,18 +14,25 @@ VIEWS_DIR ?= build/views
 VIEWS_WORK := $(VIEWS_DIR)/work
 VIEWS_TIMEOUT := 1800
 VIEWS_MODES := func shift
-VIEWS_CORNERS := slow fast
 
 # RC corners
-# The kit's rules hold one model, the nominal one. Sign-off times the slow corner with every
-# capacitance 1.12 times nominal and the fast corner with 0.88 times, resistance nominal in both,
-# and the views take the same factors so that the chip times the block as it was signed.
+# VIEWS_PARASITICS names the sign-off run of the same layout, whose own extraction then gives
+# the views' SPEF at the slow, typical and fast corners, so that the chip times the block with
+# the parasitics it was signed with. Without it, the views take one extraction of our own with
+# the kit's nominal rules, every capacitance 1.12 times nominal at the slow corner and 0.88 times
+# at the fast, as sign-off scales its own (release 1.0's views are built this way).
+VIEWS_PARASITICS ?=
+VIEWS_CORNERS := $(if $(VIEWS_PARASITICS),slow typ fast,slow fast)
 VIEWS_CAP_slow := 1.12
 VIEWS_CAP_fast := 0.88
+SIGNOFF_CORNER_slow := slow_1p08V_125C
+SIGNOFF_CORNER_typ := typ_1p20V_25C
+SIGNOFF_CORNER_fast := fast_1p32V_m40C
 
 # Each corner's session loads only that corner's libraries. flow/common.tcl reads the ones
-# named in SLOW_LIBS, so a fast session is given the fast libraries under that name.
+# named in SLOW_LIBS, so another corner's session is given its libraries under that name.
 VIEWS_LIBS_slow = $(SLOW_LIBS)
+VIEWS_LIBS_typ = $(TYP_LIBS)
 VIEWS_LIBS_fast = $(FAST_LIBS)
 
 VIEWS_LIBERTY := $(foreach mode,$(VIEWS_MODES),$(foreach corner,$(VIEWS_CORNERS),$(VIEWS_DIR)/hearnet_$(mode)_$(corner).lib))
@@ -95,6 +102,7 @@ $(VIEWS_DIR)/hearnet.v: $(VIEWS_WORK)/netlist.sum
 	$(call views_session,flow/views_netlist.tcl,$(VIEWS_WORK)/netlist.log,VIEWS_DB=$(VIEWS_WORK)/hearnet.odb VIEWS_VERILOG=$@)
 
 # Parasitics
+ifeq ($(VIEWS_PARASITICS),)
 $(VIEWS_WORK)/extract.sum: $(VIEWS_WORK)/hearnet.odb FORCE
 	$(call stamp,$(VIEWS_WORK)/hearnet.odb flow/views_spef.tcl $(LAYOUT_COMMON))
 
@@ -109,6 +117,21 @@ $(VIEWS_DIR)/hearnet_%.spef: $(VIEWS_WORK)/spef_%.sum
 	python3 flow/views_spef.py $(VIEWS_WORK)/hearnet_nominal.spef $@ --factor $(VIEWS_CAP_$*) \
 		--note "$* corner: nominal extraction of layout run $(VIEWS_LAYOUT_RUN), capacitance times $(VIEWS_CAP_$*), resistance nominal"; \
 	echo "views: $(notdir $@) in $$(( $$(date +%s) - start )) s"
+else
+# The sign-off run must have judged the DEF of the views' database, and its files are taken
+# with the capacitance unit brought to 1 pF.
+$(VIEWS_WORK)/spef_%.sum: FORCE
+	@mkdir -p $(VIEWS_WORK)
+	@python3 flow/signoff_extraction.py --run $(VIEWS_PARASITICS) --def $(basename $(VIEWS_DB)).def \
+		--spef $(VIEWS_PARASITICS)/parasitics/$(SIGNOFF_CORNER_$*).spef > /dev/null
+	$(call stamp,$(VIEWS_PARASITICS)/parasitics/$(SIGNOFF_CORNER_$*).spef $(basename $(VIEWS_DB)).def flow/signoff_spef.py flow/signoff_extraction.py)
+
+$(VIEWS_DIR)/hearnet_%.spef: $(VIEWS_WORK)/spef_%.sum
+	@start=$$(date +%s); \
+	python3 flow/signoff_spef.py $(VIEWS_PARASITICS)/parasitics/$(SIGNOFF_CORNER_$*).spef $@ \
+		--note "$* corner: sign-off's extraction of layout run $(VIEWS_LAYOUT_RUN) at $(SIGNOFF_CORNER_$*), from $(VIEWS_PARASITICS)"; \
+	echo "views: $(notdir $@) in $$(( $$(date +%s) - start )) s"
+endif
 
 # Constraints
 $(VIEWS_WORK)/sdc.sum: $(VIEWS_WORK)/hearnet.odb $(VIEWS_SPEF) FORCE
@@ -117,8 +140,18 @@ $(VIEWS_WORK)/sdc.sum: $(VIEWS_WORK)/hearnet.odb $(VIEWS_SPEF) FORCE
 
 $(VIEWS_SDC) $(VIEWS_WORK)/arrivals.tsv &: $(VIEWS_WORK)/sdc.sum
 	$(call views_session,flow/views_sdc.tcl,$(VIEWS_WORK)/sdc.log,VIEWS_DB=$(VIEWS_WORK)/hearnet.odb \
-		VIEWS_SPEF_SLOW=$(VIEWS_DIR)/hearnet_slow.spef VIEWS_SPEF_FAST=$(VIEWS_DIR)/hearnet_fast.spef \
-		VIEWS_SDC_DIR=$(VIEWS_DIR) VIEWS_ARRIVALS=$(VIEWS_WORK)/arrivals.tsv)
+		VIEWS_CORNERS="$(VIEWS_CORNERS)" $(foreach corner,$(VIEWS_CORNERS),VIEWS_SPEF_$(corner)=$(VIEWS_DIR)/hearnet_$(corner).spef \
+		VIEWS_LIBS_$(corner)="$(VIEWS_LIBS_$(corner))") VIEWS_SDC_DIR=$(VIEWS_DIR) VIEWS_ARRIVALS=$(VIEWS_WORK)/arrivals.tsv)
+
+# Port slack of the hand-off netlist, parasitics and constraints, for the summary
+$(VIEWS_WORK)/ports.sum: $(VIEWS_DIR)/hearnet.v $(VIEWS_SPEF) $(VIEWS_SDC) FORCE
+	$(call stamp,$(VIEWS_DIR)/hearnet.v $(VIEWS_SPEF) $(VIEWS_SDC) flow/views_ports.tcl $(LAYOUT_COMMON))
+
+$(VIEWS_WORK)/ports.tsv: $(VIEWS_WORK)/ports.sum
+	$(call views_session,flow/views_ports.tcl,$(VIEWS_WORK)/ports.log,VIEWS_VERILOG=$(VIEWS_DIR)/hearnet.v \
+		VIEWS_SDC_DIR=$(VIEWS_DIR) VIEWS_CORNERS="$(VIEWS_CORNERS)" \
+		$(foreach corner,$(VIEWS_CORNERS),VIEWS_SPEF_$(corner)=$(VIEWS_DIR)/hearnet_$(corner).spef \
+		VIEWS_LIBS_$(corner)="$(VIEWS_LIBS_$(corner))") VIEWS_PORTS=$@)
 
 # Timing models, one session for each mode and corner
 define views_liberty
@@ -134,10 +167,15 @@ endef
 $(foreach mode,$(VIEWS_MODES),$(foreach corner,$(VIEWS_CORNERS),$(eval $(call views_liberty,$(mode),$(corner)))))
 
 # Figures for the integration notes
-$(VIEWS_DIR)/summary.txt: $(VIEWS_FILES) $(VIEWS_WORK)/arrivals.tsv flow/views_summary.py FORCE
-	@python3 flow/views_summary.py --views $(VIEWS_DIR) --run $(VIEWS_LAYOUT_RUN) \
-		--signoff $(VIEWS_SIGNOFF_REPORT) --hold-table $(VIEWS_HOLD_TABLE) > $@.new \
-		|| { rm -f $@.new; echo "FAIL views: no summary"; exit 1; }
+# With sign-off's parasitics, the summary holds the views' clock arrivals and port slacks to those
+# of the clock report on the same layout, within 10 ps.
+VIEWS_CLOCK_RECORDS ?=
+
+$(VIEWS_DIR)/summary.txt: $(VIEWS_FILES) $(VIEWS_WORK)/arrivals.tsv $(VIEWS_WORK)/ports.tsv flow/views_summary.py FORCE
+	@python3 flow/views_summary.py --views $(VIEWS_DIR) --run $(VIEWS_LAYOUT_RUN) --corners $(VIEWS_CORNERS) \
+		--signoff $(VIEWS_SIGNOFF_REPORT) --hold-table $(VIEWS_HOLD_TABLE) \
+		$(if $(VIEWS_CLOCK_RECORDS),--clock-records $(VIEWS_CLOCK_RECORDS)) > $@.new \
+		|| { cat $@.new; rm -f $@.new; echo "FAIL views: summary"; exit 1; }
 	@mv $@.new $@
 	@cat $@
 
@@ -145,7 +183,7 @@ $(VIEWS_DIR)/summary.txt: $(VIEWS_FILES) $(VIEWS_WORK)/arrivals.tsv flow/views_s
 views-check: $(VIEWS_FILES) $(VIEWS_WORK)/floorplan.json
 	@start=$$(date +%s); \
 	timeout $(VIEWS_TIMEOUT) python3 tests/check_views.py --views $(VIEWS_DIR) --plan $(VIEWS_WORK)/floorplan.json \
-		--timer "$(LAYOUT_RUN)" --work $(VIEWS_WORK)/check; \
+		--timer "$(LAYOUT_RUN)" --work $(VIEWS_WORK)/check --corners $(VIEWS_CORNERS); \
 	echo "views-check in $$(( $$(date +%s) - start )) s"
 
 VIEWS_BAD := tests/cases/views_bad

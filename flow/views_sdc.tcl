@@ -2,19 +2,29 @@
 
 source flow/common.tcl
 read_db $::env(VIEWS_DB)
-foreach lib $::env(FAST_LIBS) {
-    read_liberty $lib
+set corners $::env(VIEWS_CORNERS)
+foreach corner $corners {
+    if {$corner ne "slow"} {
+        foreach lib $::env(VIEWS_LIBS_$corner) {
+            read_liberty $lib
+        }
+    }
 }
 
 # Modes and corners
 set ::clock_tree_built 1
 read_sdc -mode func $::env(SDC_FUNC)
 read_sdc -mode shift $::env(SDC_SHIFT)
-read_spef -name slow $::env(VIEWS_SPEF_SLOW)
-read_spef -name fast $::env(VIEWS_SPEF_FAST)
+foreach corner $corners {
+    read_spef -name $corner $::env(VIEWS_SPEF_$corner)
+}
+# The typical corner joins only after the reference pins are chosen, so that they are chosen at
+# the slow and fast corners, as the clock report's are.
+set signed [lsearch -all -inline -not $corners typ]
 foreach mode {func shift} {
-    define_scene ${mode}_slow -mode $mode -liberty $::env(SLOW_LIBS) -spef slow
-    define_scene ${mode}_fast -mode $mode -liberty $::env(FAST_LIBS) -spef fast
+    foreach corner $signed {
+        define_scene ${mode}_$corner -mode $mode -liberty $::env(VIEWS_LIBS_$corner) -spef $corner
+    }
 }
 
 proc arrival {pin scene clock} {
@@ -25,8 +35,7 @@ proc arrival {pin scene clock} {
     return [expr {($early + $late) / 2}]
 }
 
-set figures [open $::env(VIEWS_ARRIVALS) w]
-puts $figures "# mode\tclock\tscene\tmean\treference\tpin"
+set chosen {}
 
 foreach mode {func shift} {
     set_mode $mode
@@ -37,8 +46,8 @@ foreach mode {func shift} {
     close $in
 
     # Reference pins
-    # at_mean_arrival takes the register clock pin whose arrival lies nearest the mean at both
-    # corners at once, so one pin serves the whole mode.
+    # at_mean_arrival takes the register clock pin whose arrival lies nearest the mean at every
+    # corner at once, so one pin serves the whole mode.
     set budgets {}
     set objects {}
     foreach line $lines {
@@ -53,10 +62,7 @@ foreach mode {func shift} {
             set pin [dict get $options -reference_pin]
             set pin_name [get_full_name $pin]
             dict set budgets $name "-clock $clock -reference_pin \[get_pins {$pin_name}\]"
-            foreach scene [list ${mode}_slow ${mode}_fast] {
-                puts $figures [format "%s\t%s\t%s\t%.4f\t%.4f\t%s" $mode $clock $scene \
-                    [mean_clock_arrival $clock $scene] [arrival $pin $scene $clock] $pin_name]
-            }
+            lappend chosen [list $mode $clock $pin]
         }
     }
     if {![dict size $budgets]} {
@@ -89,5 +95,24 @@ foreach mode {func shift} {
         puts $out $line
     }
     close $out
+}
+
+# Mean arrival and reference pin arrival at every corner
+foreach mode {func shift} {
+    foreach corner $corners {
+        if {$corner ni $signed} {
+            define_scene ${mode}_$corner -mode $mode -liberty $::env(VIEWS_LIBS_$corner) -spef $corner
+        }
+    }
+}
+set figures [open $::env(VIEWS_ARRIVALS) w]
+puts $figures "# mode\tclock\tscene\tmean\treference\tpin"
+foreach item $chosen {
+    lassign $item mode clock pin
+    set_mode $mode
+    foreach scene [lmap corner $corners {string cat ${mode}_ $corner}] {
+        puts $figures [format "%s\t%s\t%s\t%.4f\t%.4f\t%s" $mode $clock $scene \
+            [mean_clock_arrival $clock $scene] [arrival $pin $scene $clock] [get_full_name $pin]]
+    }
 }
 close $figures

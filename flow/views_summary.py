@@ -9,9 +9,10 @@ import re
 import sys
 
 MODES = ("func", "shift")
-CORNERS = ("slow", "fast")
 SLEW = 0.1
 LOAD = 0.02
+AGREEMENT = 0.010
+SIGNOFF_CORNERS = {"slow": "slow_1p08V_125C", "typ": "typ_1p20V_25C", "fast": "fast_1p32V_m40C"}
 
 
 # Liberty tables
@@ -104,14 +105,78 @@ def members(group, pins, directions):
     return [pin for pin in pins if any(fnmatch.fnmatchcase(pin, pattern) for pattern in patterns)]
 
 
+def read_slacks(path):
+    slacks = {}
+    with open(path) as table:
+        for number, line in enumerate(table, 1):
+            if line.startswith("#") or not line.strip():
+                continue
+            fields = line.rstrip("\n").split("\t")
+            if len(fields) != 5 or fields[0] != "slack":
+                sys.exit(f"views summary: {path}:{number}: unreadable line: {line.strip()}")
+            slacks[(fields[1], fields[2], fields[3])] = float(fields[4])
+    if not slacks:
+        sys.exit(f"views summary: {path} holds no port slack")
+    return slacks
+
+
+def against_views(name, arrivals):
+    """The views' own mean arrival beside sign-off's clock arrival figure."""
+    for corner, label in SIGNOFF_CORNERS.items():
+        for (mode, clock, own_corner), (mean, _, _) in arrivals.items():
+            if own_corner == corner and name == f"clock_arrival_{clock}_{mode}_{label}_ns":
+                return f" (views {mean:.3f})"
+    return ""
+
+
+def compare(arrivals, slacks, path):
+    """Clock arrivals and port slacks of the views against the clock report's, one line each."""
+    means = {}
+    reported = {}
+    with open(path) as table:
+        for line in table:
+            fields = line.rstrip("\n").split("\t")
+            if fields[0] == "mean" and len(fields) == 4:
+                means[(fields[1], fields[2])] = float(fields[3])
+            elif fields[0] == "slack" and len(fields) == 5:
+                reported[(fields[1], fields[2], fields[3])] = float(fields[4])
+    if not means or not reported:
+        sys.exit(f"views summary: {path} holds no mean arrival or port slack; was the clock report run on a routed layout?")
+    rows = []
+    for (mode, clock, corner), (mean, _, _) in arrivals.items():
+        scene = f"{mode}_{corner}"
+        if (scene, clock) in means:
+            rows.append((f"{clock} mean arrival", scene, mean, means[(scene, clock)]))
+    for (scene, direction, check), value in slacks.items():
+        if (scene, direction, check) in reported:
+            rows.append((f"{direction} {'setup' if check == 'max' else 'hold'} slack", scene, value,
+                         reported[(scene, direction, check)]))
+    if not rows:
+        sys.exit(f"views summary: no scene of {path} matches the views")
+    print(f"The views against the clock report of {path}, in ns, to agree within {AGREEMENT * 1000:.0f} ps")
+    print(f"  {'figure':22s} {'scene':12s} {'views':>8s} {'report':>8s} {'diff':>7s}")
+    failures = 0
+    for name, scene, value, other in rows:
+        agree = abs(value - other) <= AGREEMENT + 1e-9
+        failures += not agree
+        print(f"  {name:22s} {scene:12s} {value:8.3f} {other:8.3f} {value - other:+7.3f}  {'ok' if agree else 'DIFFERS'}")
+    print(f"  {len(rows) - failures} of {len(rows)} figures agree")
+    print()
+    return failures
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--views", required=True)
     parser.add_argument("--run", required=True, help="layout run that the views were built from")
     parser.add_argument("--signoff", help="report.json of the sign-off run on the same layout")
     parser.add_argument("--hold-table", help="output of make hold-table on the same layout")
+    parser.add_argument("--corners", nargs="+", default=["slow", "fast"], help="corners of the views")
+    parser.add_argument("--clock-records", help="records of make clock-report on the same layout, "
+                        "whose clock arrivals and port slacks the views must reproduce within 10 ps")
     args = parser.parse_args()
     views = args.views
+    corners = args.corners
 
     print(f"Views of hearnet in {views}, layout run {args.run}")
     print()
@@ -140,7 +205,7 @@ def main():
     print("   output: latest and earliest change; the budget's latest and earliest beside it)")
     for mode in MODES:
         periods, delays = budgets(os.path.join(views, f"hearnet_{mode}.sdc"))
-        for corner in CORNERS:
+        for corner in corners:
             pins = read_liberty(os.path.join(views, f"hearnet_{mode}_{corner}.lib"))
             directions = {pin: "output" if any(kind in ("rising_edge", "falling_edge") for kind, *_ in found)
                           else "input" for pin, found in pins.items()}
@@ -174,6 +239,20 @@ def main():
                           f"(budget {0.0 - sides['min']:5.2f})")
     print()
 
+    # Port slack of the hand-off netlist, parasitics and constraints
+    slacks = read_slacks(os.path.join(views, "work", "ports.tsv"))
+    print("Worst slack of any path from an input or to an output, timing the views' netlist with their")
+    print("own parasitics and constraints, in ns")
+    print(f"  {'scene':12s} {'in setup':>9s} {'in hold':>9s} {'out setup':>9s} {'out hold':>9s}")
+    for scene in sorted({key[0] for key in slacks}, key=lambda name: (name.split("_")[0], corners.index(name.split("_")[1]))):
+        print(f"  {scene:12s}" + "".join(f" {slacks[(scene, direction, check)]:9.3f}"
+                                          for direction in ("input", "output") for check in ("max", "min")))
+    print()
+
+    failures = 0
+    if args.clock_records:
+        failures += compare(arrivals, slacks, args.clock_records)
+
     # Supply pins
     lef = open(os.path.join(views, "hearnet.lef")).read()
     for net in ("VDD", "VSS"):
@@ -191,7 +270,7 @@ def main():
         for name in sorted(figures):
             if name.startswith("clock_arrival_") or name in ("ir_drop_pct", "ir_drop_mv", "setup_slack_ns",
                                                                "hold_slack_ns", "clock_latency_ns"):
-                print(f"  {name} {figures[name]:.3f}")
+                print(f"  {name} {figures[name]:.3f}{against_views(name, arrivals)}")
     else:
         print(f"No sign-off report at {args.signoff}: IR drop and sign-off clock arrivals not printed")
     if args.hold_table and os.path.exists(args.hold_table):
@@ -199,7 +278,12 @@ def main():
         print(f"{args.hold_table}: {share[-1].strip() if share else 'no summary line'}")
     else:
         print(f"No hold table at {args.hold_table}: hold-fix share not printed")
+    if failures:
+        print(f"views summary: {failures} figures of the views differ from the clock report's by more than "
+              f"{AGREEMENT * 1000:.0f} ps")
+        return 1
+    return 0
 
 
 if __name__ == "__main__":
-    main()
+    sys.exit(main())

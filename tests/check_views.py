@@ -400,12 +400,14 @@ def main():
     parser.add_argument("--plan", required=True, help="floorplan.json of the layout")
     parser.add_argument("--timer", required=True, help="command that runs a Tcl script in the timer")
     parser.add_argument("--work", required=True, help="folder for the timer's log")
+    parser.add_argument("--corners", nargs="+", default=list(CORNERS), help="corners of the SPEF and Liberty files")
     args = parser.parse_args()
+    corners = args.corners
 
     report = Report()
-    files = ["hearnet.gds", "hearnet.lef", "hearnet.v"] + [f"hearnet_{corner}.spef" for corner in CORNERS] \
+    files = ["hearnet.gds", "hearnet.lef", "hearnet.v"] + [f"hearnet_{corner}.spef" for corner in corners] \
         + [f"hearnet_{mode}.sdc" for mode in MODES] \
-        + [f"hearnet_{mode}_{corner}.lib" for mode in MODES for corner in CORNERS]
+        + [f"hearnet_{mode}_{corner}.lib" for mode in MODES for corner in corners]
     for name in files:
         if not os.path.exists(os.path.join(args.views, name)):
             report.fail(name, "missing")
@@ -423,10 +425,10 @@ def main():
         if os.path.exists(path("hearnet.lef")):
             check_lef(report, path("hearnet.lef"), ports, plan)
         for mode in MODES:
-            for corner in CORNERS:
+            for corner in corners:
                 if os.path.exists(path(f"hearnet_{mode}_{corner}.lib")):
                     check_liberty(report, path(f"hearnet_{mode}_{corner}.lib"), ports, mode, args.views)
-    for corner in CORNERS:
+    for corner in corners:
         if os.path.exists(path(f"hearnet_{corner}.spef")):
             check_spef(report, path(f"hearnet_{corner}.spef"))
     if os.path.exists(path("hearnet.gds")):

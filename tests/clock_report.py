@@ -3,8 +3,12 @@
 
 import argparse
 import fnmatch
+import os
 import statistics
 import sys
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+import targets as design_targets  # noqa: E402
 
 MODES = ("func", "shift")
 CORNERS = ("slow", "fast")
@@ -25,6 +29,8 @@ def read_records(path):
     arrivals = []
     ports = []
     interfaces = []
+    means = []
+    slacks = []
     with open(path) as handle:
         for number, line in enumerate(handle, 1):
             if line.startswith("#") or not line.strip():
@@ -46,9 +52,21 @@ def read_records(path):
                 ports.append(dict(port=fields[1], data=fields[2], pin=fields[3]))
             elif kind == "interface" and len(fields) == 3:
                 interfaces.append(dict(sram=fields[1], pin=fields[2]))
+            elif kind == "mean" and len(fields) == 4:
+                means.append(dict(scene=fields[1], clock=fields[2], mean=number_of(fields[3], path, number)))
+            elif kind == "slack" and len(fields) == 5 and fields[2] in ("input", "output") and fields[3] in ("max", "min"):
+                slacks.append(dict(scene=fields[1], direction=fields[2], check=fields[3],
+                                   slack=number_of(fields[4], path, number)))
             else:
                 raise Unmeasurable(f"{path}:{number}: unreadable line: {line.strip()}")
-    return arrivals, ports, interfaces
+    return arrivals, ports, interfaces, means, slacks
+
+
+def number_of(text, path, number):
+    try:
+        return float(text)
+    except ValueError:
+        raise Unmeasurable(f"{path}:{number}: {text} is no number")
 
 
 def spread(values):
@@ -139,6 +157,7 @@ def checks(rows, limits):
         return found[0]
 
     line = row_of("func", "slow", "clk_line")
+    figures = dict(line_insertion=line["insertion"], line_skew=line["skew"])
     check(line["insertion"], limits.line_insertion, "clk_line insertion, func slow")
     check(line["skew"], limits.line_skew, "clk_line skew with SRAMs, func slow")
     for corner in CORNERS:
@@ -164,7 +183,18 @@ def checks(rows, limits):
         pin, (offset, port) = row["port_worst"]
         check(abs(offset), limits.port_offset,
               f"{row['clock']} port register {pin} ({port}) from the mean, {row['mode']} {row['corner']}")
-    return results
+    return results, figures
+
+
+def sign_off_figures(means, slacks):
+    """Mean arrivals and worst port slacks, one line each, for the views' summary to compare."""
+    lines = []
+    for item in means:
+        lines.append(f"  mean arrival {item['clock']:9s} {item['scene']:11s} {item['mean']:7.3f}")
+    for item in slacks:
+        check = "setup" if item["check"] == "max" else "hold"
+        lines.append(f"  worst {item['direction']:6s} {check:5s} slack {item['scene']:11s} {item['slack']:7.3f}")
+    return "\n".join(lines)
 
 
 def table(rows):
@@ -196,13 +226,25 @@ def main():
     parser.add_argument("--ring-skew", type=float, default=0.8)
     parser.add_argument("--tree-match", type=float, default=0.3)
     parser.add_argument("--port-offset", type=float, default=0.5)
+    parser.add_argument("--config", help="configuration whose design targets are judged")
+    parser.add_argument("--target", action="append", default=[], metavar="NAME=VALUE",
+                        help="a design target of the configuration: line_insertion or line_skew, in ns")
+    parser.add_argument("--pending", help="list of open items, whose rows CONFIG.NAME list missed targets")
     limits = parser.parse_args()
 
     try:
-        arrivals, ports, interfaces = read_records(limits.arrivals)
+        targets = dict(design_targets.parse_target(text) for text in limits.target)
+        if targets and not (limits.config and limits.pending):
+            raise Unmeasurable("a design target needs --config and --pending")
+        arrivals, ports, interfaces, means, slacks = read_records(limits.arrivals)
         rows = measure(arrivals, ports, interfaces)
-        results = checks(rows, limits)
-    except (OSError, Unmeasurable) as error:
+        results, figures = checks(rows, limits)
+        if limits.config:
+            judged = design_targets.judge(limits.config, figures, targets, limits.pending,
+                                          ("line_insertion", "line_skew"))
+        else:
+            judged = []
+    except (OSError, Unmeasurable, design_targets.Unreadable) as error:
         print(f"clock report: cannot measure: {error}")
         return 2
 
@@ -214,12 +256,30 @@ def main():
     print()
     print(table(rows))
     print()
+    if means or slacks:
+        print("Mean arrival at the registers, sign-off's figure, and worst slack of any path from an input or")
+        print("to an output, in ns:")
+        print(sign_off_figures(means, slacks))
+        print()
+    print("Bars of the specification:")
     for passed, text in results:
         print(f"{'ok  ' if passed else 'MISS'} {text}")
     misses = sum(not passed for passed, _ in results)
+    if limits.config:
+        print()
+        print(f"Design targets of {limits.config}, against the misses listed in {limits.pending}:")
+        for passed, text in judged:
+            print(text)
+        if not judged:
+            print("none given, and no row listed")
+    failed = sum(not passed for passed, _ in judged)
+    listed = sum(text.startswith("LISTED") for _, text in judged)
     print()
-    print(f"clock report: {len(results) - misses} of {len(results)} targets met")
-    return 1 if misses else 0
+    print(f"clock report: {len(results) - misses} of {len(results)} bars met"
+          + (f", {len(judged) - failed - listed} of {len(targets)} design targets met and {listed} listed as missed"
+             if limits.config else "")
+          + (f", {failed} target rows failed" if failed else ""))
+    return 1 if misses or failed else 0
 
 
 if __name__ == "__main__":

@@ -5,8 +5,10 @@ read_db $::env(CLOCK_DB)
 source $::env(PLATFORM_DIR)/setRC.tcl
 
 # Parasitics
-# Routed wires are extracted with the kit's nominal rules and, as sign-off does, timed with
-# every capacitance scaled by CLOCK_CAP_SLOW at the slow corner and CLOCK_CAP_FAST at the fast.
+# Routed wires take sign-off's own extraction where CLOCK_SPEF_SLOW and CLOCK_SPEF_FAST name its
+# files. Otherwise they are extracted here with the kit's nominal rules and, as sign-off does,
+# timed with every capacitance scaled by CLOCK_CAP_SLOW at the slow corner and CLOCK_CAP_FAST at
+# the fast.
 set block [ord::get_db_block]
 set routed 0
 foreach net [$block getNets] {
@@ -16,9 +18,12 @@ foreach net [$block getNets] {
     }
 }
 if {$routed} {
-    extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-    set nominal [file rootname $::env(CLOCK_ARRIVALS)]_nominal.spef
-    write_spef $nominal
+    set given [expr {[info exists ::env(CLOCK_SPEF_SLOW)] && $::env(CLOCK_SPEF_SLOW) ne ""}]
+    if {!$given} {
+        extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+        set nominal [file rootname $::env(CLOCK_ARRIVALS)]_nominal.spef
+        write_spef $nominal
+    }
     foreach lib $::env(FAST_LIBS) {
         read_liberty $lib
     }
@@ -26,9 +31,14 @@ if {$routed} {
     read_sdc -mode func $::env(SDC_FUNC)
     read_sdc -mode shift $::env(SDC_SHIFT)
     foreach corner {slow fast} factor [list $::env(CLOCK_CAP_SLOW) $::env(CLOCK_CAP_FAST)] {
-        set spef [file rootname $::env(CLOCK_ARRIVALS)]_$corner.spef
-        exec python3 flow/views_spef.py $nominal $spef --factor $factor \
-            --note "capacitance $factor times nominal, for the clock report"
+        if {$given} {
+            set spef $::env(CLOCK_SPEF_[string toupper $corner])
+            puts "clock report: $corner corner from $spef"
+        } else {
+            set spef [file rootname $::env(CLOCK_ARRIVALS)]_$corner.spef
+            exec python3 flow/views_spef.py $nominal $spef --factor $factor \
+                --note "capacitance $factor times nominal, for the clock report"
+        }
         read_spef -name $corner $spef
     }
     foreach mode {func shift} {
@@ -36,6 +46,14 @@ if {$routed} {
         define_scene ${mode}_fast -mode $mode -liberty $::env(FAST_LIBS) -spef fast
     }
     foreach mode {shift func} {
+        set_mode $mode
+        set_propagated_clock [all_clocks]
+    }
+
+    # The port budgets were tied to a register when the constraints were read, before any scene
+    # had parasitics, so they are read again to count from the mean arrival at both corners.
+    foreach mode {func shift} {
+        read_sdc -mode $mode $::env(SDC_[string toupper $mode])
         set_mode $mode
         set_propagated_clock [all_clocks]
     }
@@ -159,6 +177,8 @@ set out [open $::env(CLOCK_ARRIVALS) w]
 puts $out "# arrival\tscene\tclock\ttree\tlevels\tkind\tearly\tlate\tpin"
 puts $out "# port\tport\tregister pin\tregister clock pin"
 puts $out "# interface\tSRAM\tregister clock pin"
+puts $out "# mean\tscene\tclock\tmean arrival"
+puts $out "# slack\tscene\tdirection\tcheck\tworst slack"
 
 # Arrivals
 # Late and early arrival of the rising clock edge at every register and SRAM clock pin, in each
@@ -200,6 +220,32 @@ foreach mode {func shift} {
                 set late -
                 regexp "\\($name \\^\\) r (\\S+):(\\S+)" $text -> early late
                 puts $out "arrival\t$scene\t$name\t$tree\t$levels\t$kind\t$early\t$late\t$full"
+            }
+        }
+    }
+
+    # Mean arrival and port slack
+    # The mean is sign-off's own figure, midway between early and late at the registers, and the
+    # port slack is the worst of any path from an input or to an output, so that the views'
+    # summary can be held to both.
+    if {$routed} {
+        foreach clock [all_clocks] {
+            foreach scene $scenes {
+                puts $out "mean\t$scene\t[get_name $clock]\t[format %.5f [mean_clock_arrival [get_name $clock] $scene]]"
+            }
+        }
+        foreach scene $scenes {
+            foreach {direction ports} [list input [all_inputs] output [all_outputs]] {
+                set side [expr {$direction eq "input" ? "-from" : "-to"}]
+                foreach check {max min} {
+                    set paths [find_timing_paths $side $ports -path_delay $check -sort_by_slack \
+                        -group_path_count 1 -scenes $scene]
+                    set slacks [lmap path $paths {get_property $path slack}]
+                    if {![llength $slacks]} {
+                        error "clock report: no $check path at any $direction in $scene"
+                    }
+                    puts $out "slack\t$scene\t$direction\t$check\t[format %.5f [tcl::mathfunc::min {*}$slacks]]"
+                }
             }
         }
     }

@@ -6,6 +6,9 @@ import os
 import re
 import sys
 
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+import targets as design_targets  # noqa: E402
+
 CAUSES = (("cross", "crossing"), ("macro", "macro"), ("scan", "scan"), ("other", "other"))
 SCENES = ("func_slow", "func_fast", "shift_slow", "shift_fast")
 COLUMNS = SCENES + ("margin",)
@@ -99,15 +102,22 @@ def main():
     parser.add_argument("--def", dest="def_file", required=True, help="DEF of the layout")
     parser.add_argument("--lef", nargs="+", required=True, help="cell and macro LEF files")
     parser.add_argument("--budget", type=float, default=2.0, help="share of standard-cell area, in percent")
+    parser.add_argument("--config", help="configuration whose design target is judged")
+    parser.add_argument("--target", action="append", default=[], metavar="hold_cells=PERCENT",
+                        help="the configuration's own target for the share")
+    parser.add_argument("--pending", help="list of open items, whose rows CONFIG.NAME list missed targets")
     args = parser.parse_args()
 
     try:
+        targets = dict(design_targets.parse_target(text) for text in args.target)
+        if targets and not (args.config and args.pending):
+            raise Refused("a design target needs --config and --pending")
         if not os.path.isfile(args.list):
             raise Refused(f"the list of hold cells {args.list} is missing")
         masters = read_lef(args.lef)
         components = read_def(args.def_file)
         listed = read_list(args.list)
-    except (OSError, Refused, ValueError) as error:
+    except (OSError, Refused, ValueError, design_targets.Unreadable) as error:
         print(f"hold table: {error}")
         return 2
 
@@ -168,6 +178,20 @@ def main():
     print()
 
     share = 100 * totals["all"] / cell_area
+    judged = []
+    if args.config:
+        try:
+            judged = design_targets.judge(args.config, dict(hold_cells=share), targets, args.pending, ("hold_cells",))
+        except (OSError, design_targets.Unreadable) as error:
+            print(f"hold table: {error}")
+            return 2
+        print(f"Design target of {args.config}, against the misses listed in {args.pending}:")
+        for passed, text in judged:
+            print(text)
+        if not judged:
+            print("none given, and no row listed")
+        print()
+    failed = sum(not passed for passed, _ in judged)
     over = share >= args.budget
     if over:
         print(f"hold table: hold-fix cells take {share:.3f}% of the standard-cell area, the budget is below {args.budget}%")
@@ -181,7 +205,9 @@ def main():
         cells = "cell" if len(disagreements) == 1 else "cells"
         print(f"hold table: the list and the layout disagree on {len(disagreements)} {cells}")
         return 2
-    return 1 if over else 0
+    if failed:
+        print(f"hold table: {failed} design target rows failed")
+    return 1 if over or failed else 0
 
 
 if __name__ == "__main__":

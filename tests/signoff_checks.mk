@@ -6,7 +6,7 @@ EQ_DIR := build/eq
 CLK_DIR := build/clk
 SIGNOFF_THREADS := 4
 
-.PHONY: equiv equiv-synth equiv-bad clock-report hold-table hold-table-bad electrical-margin electrical-margin-bad
+.PHONY: equiv equiv-synth equiv-bad clock-report hold-table hold-table-bad targets-bad electrical-margin electrical-margin-bad
 
 equiv equiv-synth equiv-bad clock-report hold-table hold-table-bad electrical-margin: LAYOUT_THREADS = $(SIGNOFF_THREADS)
 
@@ -102,24 +102,38 @@ equiv_bad_steps = \
 equiv-bad:
 	$(call signoff_check,$@,$(EQ_DIR)/bad/check.log,equiv_bad_steps)
 
+# Design targets
+# The specification's bars fail a check whenever they are missed. A configuration's own design
+# targets (CLOCK_TARGETS and HOLD_TARGETS) fail it only when missed without a row in
+# signoff/pending, and a row whose target is met, or no longer given, fails too.
+TARGETS_CONFIG ?= hearnet
+TARGETS_PENDING := signoff/pending
+CLOCK_TARGETS ?=
+HOLD_TARGETS ?=
+
 # Clock trees
 # In each mode and corner, from the newest database with a clock tree. CLOCK_LAYOUT names
-# another database, and CLOCK_LIMITS passes other limits (see tests/clock_report.py --help).
+# another database, CLOCK_LIMITS passes other bars (see tests/clock_report.py --help), and
+# CLOCK_PARASITICS a sign-off run whose extraction times the routed wires.
 CLOCK_LAYOUT ?=
 CLOCK_LIMITS ?=
+CLOCK_PARASITICS ?=
+CLOCK_SPEF = $(if $(CLOCK_PARASITICS),CLOCK_SPEF_SLOW=$(CLOCK_PARASITICS)/parasitics/$(SIGNOFF_CORNER_slow).spef \
+	CLOCK_SPEF_FAST=$(CLOCK_PARASITICS)/parasitics/$(SIGNOFF_CORNER_fast).spef)
 
 clock_steps = \
 	mkdir -p $(CLK_DIR); \
 	if [ -n "$(CLOCK_LAYOUT)" ]; then layout=$(CLOCK_LAYOUT); \
 	else $(call signoff_stage,7_route 6_cts); layout=$(FLOW_OUT)/$$stage.odb; fi; \
 	$(call signoff_copy,$$layout,$(CLK_DIR)/hearnet.odb); \
-	CLOCK_DB=$(CLK_DIR)/hearnet.odb CLOCK_ARRIVALS=$(CLK_DIR)/arrivals.tsv \
+	$(CLOCK_SPEF) CLOCK_DB=$(CLK_DIR)/hearnet.odb CLOCK_ARRIVALS=$(CLK_DIR)/arrivals.tsv \
 		CLOCK_CAP_SLOW=$(VIEWS_CAP_slow) CLOCK_CAP_FAST=$(VIEWS_CAP_fast) \
 		timeout 1800 $(LAYOUT_RUN) tests/clock_report.tcl > $(CLK_DIR)/arrivals.log 2>&1 \
 		|| { tail -20 $(CLK_DIR)/arrivals.log; exit 1; }; \
 	echo "Clock trees of $$layout"; \
 	echo; \
-	timeout 300 python3 tests/clock_report.py $(CLK_DIR)/arrivals.tsv $(CLOCK_LIMITS)
+	timeout 300 python3 tests/clock_report.py $(CLK_DIR)/arrivals.tsv $(CLOCK_LIMITS) \
+		--config $(TARGETS_CONFIG) --pending $(TARGETS_PENDING) $(CLOCK_TARGETS)
 
 clock-report:
 	$(call signoff_check,$@,$(CLK_DIR)/clock_report.txt,clock_steps,show)
@@ -140,7 +154,8 @@ hold_steps = \
 	echo "Hold-fix cells of $$list in $$def"; \
 	echo; \
 	timeout 300 python3 tests/hold_table.py --list $(CLK_DIR)/hold/hold_cells.tsv \
-		--def $(CLK_DIR)/hold/hearnet.def --lef $(CELL_LEF) $(MACRO_LEFS)
+		--def $(CLK_DIR)/hold/hearnet.def --lef $(CELL_LEF) $(MACRO_LEFS) \
+		--config $(TARGETS_CONFIG) --pending $(TARGETS_PENDING) $(HOLD_TARGETS)
 
 hold-table:
 	$(call signoff_check,$@,$(CLK_DIR)/hold/hold_table.txt,hold_steps,show)
@@ -166,6 +181,30 @@ hold_bad_steps = \
 
 hold-table-bad:
 	$(call signoff_check,$@,$(CLK_DIR)/hold_bad/check.log,hold_bad_steps,show)
+
+# Each case in tests/cases/targets_bad/ runs the hold table of a small layout against the design
+# target in its args and the rows in its pending, and must end as its expected.txt says.
+TARGETS_CASE := tests/cases/hold_bad/over_budget
+
+targets_bad_steps = \
+	mkdir -p $(CLK_DIR)/targets_bad; \
+	for case in unlisted stale listed; do \
+		status=0; \
+		timeout 300 python3 tests/hold_table.py --list $(TARGETS_CASE)/hold_cells.tsv --def $(TARGETS_CASE)/layout.def \
+			--lef $(CELL_LEF) --budget 20 --config case_b --pending tests/cases/targets_bad/$$case/pending \
+			$$(cat tests/cases/targets_bad/$$case/args) > $(CLK_DIR)/targets_bad/$$case.txt 2>&1 || status=$$?; \
+		grep -F -f tests/cases/targets_bad/$$case/expected.txt $(CLK_DIR)/targets_bad/$$case.txt \
+			|| { echo "case $$case did not print: $$(cat tests/cases/targets_bad/$$case/expected.txt)"; exit 1; }; \
+		if [ $$case = listed ]; then \
+			[ $$status -eq 0 ] || { echo "case listed was refused, exit $$status"; exit 1; }; \
+		else \
+			[ $$status -eq 1 ] || { echo "case $$case was not refused, exit $$status"; exit 1; }; \
+		fi; \
+	done; \
+	echo "an unlisted miss and a stale row are refused, and a listed miss passes"
+
+targets-bad:
+	$(call signoff_check,$@,$(CLK_DIR)/targets_bad/check.log,targets_bad_steps,show)
 
 # Electrical margin
 # Sign-off reports its worst load and slew by slack alone, so the share of each pin's own limit is
