@@ -274,9 +274,10 @@ def main():
             print("none given, and no row listed")
     failed = sum(not passed for passed, _ in judged)
     listed = sum(text.startswith("LISTED") for _, text in judged)
+    met = sum(text.startswith("ok") or "meets the target" in text for _, text in judged)
     print()
     print(f"clock report: {len(results) - misses} of {len(results)} bars met"
-          + (f", {len(judged) - failed - listed} of {len(targets)} design targets met and {listed} listed as missed"
+          + (f", {met} of {len(targets)} design targets met and {listed} listed as missed"
              if limits.config else "")
           + (f", {failed} target rows failed" if failed else ""))
     return 1 if misses or failed else 0
