@@ -163,7 +163,7 @@ The plan's arithmetic was corrected where the finding showed an error (B1, B14).
      - the plan added run 40's register spread (0.253 ns) to its mean SRAM advance (0.33 ns) and called it the 0.557 ns skew, which does not add up, and its own split of 0.25 to 0.30 ns of advance and 0.20 ns of spread leaves nothing of 0.50 ns
      - high
      - the plan splits the skew into the latest register after the registers' mean and that mean after the earliest SRAM (0.253 and 0.304 ns in sign-off run 5), and the clock stage is judged on both
-     - layout run 48 and its hold ECO, run 50 (runs/b_route.rst, Clock tree): 0.596 ns with the SRAMs, the latest register 0.217 ns after the registers' mean and the earliest clock pin a register 0.378 ns before it; B's 0.50 ns target is missed, the specification's 0.6 ns is met; layout run 55 (runs/b_clock_balance.rst) evens the registers out after the tree builder and gives 0.542 ns, and run 57, with the trunk rule, 0.523 ns in release 2.0's release run, the earliest clock pin now u_hist1's SRAM (2.335 ns) and the earliest register 2.373 ns, so B's 0.50 ns target stays missed
+     - layout run 48 and its hold ECO, run 50 (runs/b_route.rst, Clock tree): 0.596 ns with the SRAMs, the latest register 0.217 ns after the registers' mean and the earliest clock pin a register 0.378 ns before it; B's 0.50 ns target is missed, the specification's 0.6 ns is met; layout run 55 (runs/b_clock_balance.rst) evens the registers out after the tree builder and gives 0.542 ns, and run 57, with the trunk rule, 0.523 ns in release 2.0's release run, the earliest clock pin now u_hist1's SRAM (2.335 ns) and the earliest register 2.373 ns, so B's 0.50 ns target stays missed; at sign-off's own extraction the same layout gives 0.562 ns (release 2.0's second release run, runs/release_2_0_close.rst), listed as a miss in signoff/pending
    * - B2
      - a SRAM leaf hung from the channel root is two buffers ahead of its registers' leaves, but the subtree's short hops make that about one level of delay, 0.12 to 0.18 ns, not the two levels the plan counted
      - medium

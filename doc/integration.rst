@@ -26,18 +26,17 @@ Views
    * - hearnet.v
      - flat netlist of the routed block, 82,721 instances with the 14 SRAMs, without fill cells and supply connections
      - none
-   * - hearnet_slow.spef, hearnet_fast.spef
-     - parasitics of every routed net (see Parasitics)
-     - maximum and minimum capacitance
+   * - hearnet_slow.spef, hearnet_typ.spef, hearnet_fast.spef
+     - parasitics of every routed net (see Parasitics); release 1.0 has no typical file
+     - maximum, nominal and minimum capacitance
    * - hearnet_func.sdc, hearnet_shift.sdc
      - constraints of each mode, which need no other file
      - any
-   * - hearnet_func_slow.lib, hearnet_func_fast.lib, hearnet_shift_slow.lib, hearnet_shift_fast.lib
-     - timing model of the block in one mode at one corner
-     - slow or fast
+   * - hearnet_MODE_CORNER.lib, for func and shift at slow, typ and fast
+     - timing model of the block in one mode at one corner; release 1.0 has no typical model
+     - slow, typical or fast
 
-The slow corner is the cell libraries at 1.08 V and 125 C with the slow SPEF, and the fast corner the cell libraries at 1.32 V and -40 C (the SRAMs' at -55 C) with the fast SPEF.
-No typical-corner view is built.
+The slow corner is the cell libraries at 1.08 V and 125 C with the slow SPEF, the typical corner those at 1.20 V and 25 C with the typical SPEF, and the fast corner those at 1.32 V and -40 C (the SRAMs' at -55 C) with the fast SPEF.
 
 The stream is written without dates, so a rebuild repeats it byte for byte: sign-off run 5 rebuilt layout run 40's stream exactly (SHA-256 d85cf8d0...).
 
@@ -89,17 +88,19 @@ With the block fed on those pins alone, sign-off run 5 found a static drop of 1.
 Parasitics
 ----------
 
-The kit's extraction rules for the router hold a single model, the nominal one.
-The kit also ships minimum, nominal and maximum rules made with open tools, which its own flow configuration leaves commented out in favour of the nominal rules from a reference extractor, so we do not use them either.
-Sign-off times its slow corner with every capacitance 1.12 times the nominal one and its fast corner with 0.88 times, with nominal resistance in both, and the views follow it so that the chip times the block as it was signed.
-
-Both SPEF files therefore come from one extraction of the routed block with the kit's nominal rules by the layout tool.
-hearnet_slow.spef has every ground and coupling capacitance, and every net total, multiplied by 1.12.
-hearnet_fast.spef has them multiplied by 0.88.
-Resistances are the nominal ones in both, the capacitance unit is 1 pF in both, and a comment under the header of each file states its factor.
+The views of release 1.1 and of Hear-Net B carry sign-off's own extraction of the same routed database, so the chip times the block with the parasitics it was signed with.
+Each sign-off run extracts the block once with the kit's nominal rules and its via resistances (20 ohm for each Via1 to Via4 cut, 22 ohm for a contact), and writes the slow corner with every capacitance 1.12 times nominal, the fast corner with 0.88 times and the typical corner at nominal, resistance nominal in all three.
+``make eco-views`` and ``make b-views`` take those three files from the sign-off run of the configuration, once they have found that the run judged the DEF of the views' database (flow/signoff_extraction.py), and write them as hearnet_slow.spef, hearnet_typ.spef and hearnet_fast.spef with the capacitance unit brought to 1 pF (flow/signoff_spef.py).
+A comment under each header names the corner, the layout run and the sign-off run.
 Coupling capacitances are kept as couplings.
 
-Note that this extraction is not sign-off's own. The mean clock arrivals below differ from sign-off's by up to 0.08 ns.
+Release 1.0's views were built before this, from one extraction of our own with the same rules, scaled by 1.12 and 0.88.
+The layout database holds 2 ohm for each Via1 to Via4 cut where sign-off takes 20 ohm, so that extraction gives about a quarter of sign-off's resistance (3.8 against 15.6 Mohm summed over release 1.1's nets, and 15.6 Mohm again once the database takes sign-off's via resistances), and puts clk_line's mean arrival about 0.07 ns earlier than sign-off does.
+Release 1.1's views supersede release 1.0's, which stay as built and have no typical corner.
+
+The project's clock report takes the same files, so the views' summary holds its clock arrivals and the worst port slack in each direction to the clock report's, within 10 ps.
+The port slack of the views is timed on their own netlist, SPEF and SDC, and that of the clock report on the routed database with the project's SDC.
+The figures of each release are in its section below.
 
 Timing models and modes
 -----------------------
@@ -312,14 +313,14 @@ The insertion delays and port timing moved by at most 0.06 ns:
 
 The ring ports' SDC takes a register at the mean insertion as its reference pin, which is now u_ring_node.out_word[19] instead of out_word[11], at the same 2.546 ns, and shift mode's is u_shadow.window_5[137] instead of window_5[77].
 The Liberty models, the netlist and the SPEF change with the ECO's cells, so the chip must take all of release 1.1's views together.
+Release 1.1's views now carry the parasitics of its own sign-off run at three corners, and their figures are given beside B's in the next section.
 
 Hear-Net B
 ----------
 
 Hear-Net B (release 2.0) has release 1.1's function and registers in a die of 2137.44 x 1640.52 um (1.303:1) in place of 2070.72 x 1693.44 um, with its own pins, clock trees and views.
-``make b-checks`` builds its views from layout run 57 into build/b/views/ the same way, and B's figures in this section come from their summary in release 2.0's release run, which reads that run's sign-off of the same database.
-The views check passed on them (12 of 12), with 212 ports as in release 1.1.
-Release 1.1's figures below come from its views in release 1.1's release run.
+``make b-checks`` builds its views from layout run 57 into build/b/views/ the same way, and the figures in this section, of release 1.1 and of B, come from their views' summaries in release 2.0's second release run (commit 0d632ea), each with the parasitics of its own sign-off run in that run.
+The views check passed on both (15 of 15, with the typical corner), with 212 ports as in release 1.1, and each summary found its 22 clock arrivals and port slacks within 10 ps of the clock report's.
 B's hold-fix cells (1.783%) are now within the specification's 2%, and B gave SIGNOFF PASS under the release bars in release 2.0's release run, so these views are release 2.0's.
 
 The pins move with the floorplan, so a chip that takes B needs its LEF, not release 1.1's:
@@ -352,27 +353,186 @@ The pins move with the floorplan, so a chip that takes B needs its LEF, not rele
    * - Figure
      - Release 1.1
      - Hear-Net B
-   * - clk_line insertion, mean over its registers, func slow and fast (ns)
-     - 2.575 and 1.055
-     - 2.555 and 1.042
-   * - clk_ring insertion, mean over its registers, func slow and fast (ns)
-     - 2.546 and 1.056
-     - 2.691 and 1.143
-   * - clk_scan insertion, mean over its registers, shift slow and fast (ns)
-     - 2.724 and 1.101
-     - 2.681 and 1.082
+   * - clk_line insertion, mean over its registers, func slow, typical and fast (ns)
+     - 2.642, 1.679 and 1.131
+     - 2.622, 1.700 and 1.175
+   * - clk_ring insertion, mean over its registers, func slow, typical and fast (ns)
+     - 2.549, 1.604 and 1.068
+     - 2.692, 1.698 and 1.156
+   * - clk_scan insertion, mean over its registers, shift slow, typical and fast (ns)
+     - 2.781, 1.756 and 1.171
+     - 2.737, 1.764 and 1.208
    * - sb_* inputs, latest arrival, func slow (ns, budget 2.60)
-     - 5.24
-     - 5.12
+     - 5.25
+     - 5.14
    * - coef_ready, latest arrival, func slow (ns, budget 3.40)
-     - 4.20
-     - 4.14
+     - 4.15
+     - 4.17
    * - coef_* outputs, latest, func slow (ns, budget 3.11)
-     - 1.92
-     - 0.92
+     - 1.97
+     - 0.96
+   * - worst port slack, func slow, setup and hold, inputs (ns)
+     - 0.380 and 0.350
+     - 0.453 and 0.361
+   * - worst port slack, func slow, setup and hold, outputs (ns)
+     - 0.691 and 0.346
+     - 1.771 and 0.316
+   * - worst port slack, shift fast, hold, inputs and outputs (ns)
+     - 0.104 and 0.102
+     - 0.053 and 0.103
    * - IR drop (mV)
      - 14.858
      - 13.535
    * - hold-fix cells, share of standard-cell area
      - 1.827%
      - 1.783%
+
+Metal density
+-------------
+
+The block carries no metal fill, because the chip fills. ``make density`` measures each metal
+layer of the GDS of release 1.1 (SHA-256 60219eb41e81d346...) and of release 2.0
+(d26b10929a06149b...) against the density rules of the SG13G2 layout rules, with
+tests/metal_density.py. The figures below come from those two files as release 2.0's second
+release run built them (runs/release_2_0_close.rst), and every window is listed in
+build/density/ beside each report.
+
+How it is measured
+~~~~~~~~~~~~~~~~~~
+
+- The top cell ``hearnet`` is read flat, standard cells and the 14 SRAM macros (2 x
+  RM_IHPSG13_1P_256x64, 12 x RM_IHPSG13_1P_64x64, 794,702 um\ :sup:`2`, 22.7 % of the block)
+  included. Metal is drawing and filler less slit (datatypes 0, 22 and 24), as in the kit's density deck.
+- The outline is the prBoundary.boundary shape (189/4, the DEF DIEAREA) of the top cell, which
+  is also the layout's box: 2070.72 x 1693.44 um for release 1.1 and 2137.44 x 1640.52 um for
+  release 2.0, 3.507 mm\ :sup:`2` each. The GDS carries no prBoundary 189/0, so the kit's deck
+  uses the layout's extent, the same box.
+- Limits are global Metal1..Metal5 35..60 % (M1.j/M1.k, Mn.j/Mn.k, sections 5.16 and 5.17); Metal1..Metal5
+  25..75 % over any 800 x 800 um area (MnFil.h/MnFil.k, section 5.18); TopMetal1 and TopMetal2 global
+  25..70 % (TM1.c/TM1.d, TM2.c/TM2.d, sections 5.22 and 5.25). The rules give no window rule
+  for TopMetal1 or TopMetal2, so their windows are shown for information only.
+- Windows are 800 x 800 um windows inside the block on a 20 um step from the lower left, plus those
+  flush with the top and right edges (about 2,990 per layer), and the kit deck's own grid (400 um
+  step from the lower left with its extra top, right and corner windows: 20 windows for each release).
+- As a check of the script, the kit's own density deck, run by hand on both GDS
+  files, gives the same global figures and flags the same windows of its grid, with the same
+  density to the 0.001 % and the same shortfall to the um\ :sup:`2`. It takes 10 to 13 minutes a
+  file; the script takes 30 to 40 s.
+
+Results
+~~~~~~~
+
+Nothing is above a maximum in either release, globally or in any window, so the block puts nothing
+on the chip that fill cannot mend. Almost everything is below a minimum, and that is the chip's
+fill to supply. "Fill, block" is the metal that brings the block on its own to the global
+minimum; "fill, window" is what the sparsest 800 x 800 um window lacks of the 25 %.
+
+.. list-table:: Metal density of the block (%, and um\ :sup:`2` of metal that fill must add)
+   :header-rows: 1
+
+   * - Layer
+     - Limits global / window
+     - 1.1 global
+     - 1.1 windows min..max
+     - 1.1 fill, block / window
+     - 2.0 global
+     - 2.0 windows min..max
+     - 2.0 fill, block / window
+   * - Metal1
+     - 35..60 / 25..75
+     - 29.13
+     - 27.4..33.6
+     - 205,935 / none
+     - 39.67
+     - 37.6..42.2
+     - none / none
+   * - Metal2
+     - 35..60 / 25..75
+     - 14.27
+     - 10.3..25.7
+     - 726,998 / 93,781
+     - 14.93
+     - 9.0..24.0
+     - 703,708 / 102,254
+   * - Metal3
+     - 35..60 / 25..75
+     - 19.56
+     - 13.5..35.9
+     - 541,360 / 73,285
+     - 19.68
+     - 10.5..31.8
+     - 537,065 / 92,811
+   * - Metal4
+     - 35..60 / 25..75
+     - 18.42
+     - 12.8..33.1
+     - 581,535 / 77,995
+     - 19.31
+     - 11.4..30.2
+     - 550,251 / 86,854
+   * - Metal5
+     - 35..60 / 25..75
+     - 12.83
+     - 8.4..27.3
+     - 777,295 / 106,354
+     - 12.96
+     - 7.2..20.2
+     - 772,906 / 113,985
+   * - TopMetal1
+     - 25..70 / none
+     - 7.39
+     - 7.1..7.5
+     - 617,564 / -
+     - 7.44
+     - 7.5..7.5
+     - 615,786 / -
+   * - TopMetal2
+     - 25..70 / none
+     - 0.00
+     - 0.0
+     - 876,660 / -
+     - 0.00
+     - 0.0
+     - 876,628 / -
+
+Windows below the 25 % window minimum, of about 2,990 per layer: Metal2 2,981 (1.1) and all of
+them (2.0); Metal3 1,175 and 2,396; Metal4 1,420 and 2,814; Metal5 2,692 and all of them; Metal1
+none in either. The sparsest window of every layer from Metal2 to Metal5 is the one in the lower
+right corner: (1270.72,0)-(2070.72,800) in 1.1 and (1337.44,0)-(2137.44,800) in 2.0.
+
+Where fill must go
+~~~~~~~~~~~~~~~~~~
+
+- Over the SRAMs Metal1 to Metal4 are already at 36 to 46 % (the macros' own metal), and Metal5
+  is at 20 % (1.1) and 16 % (2.0). The standard-cell area around them is where the block is
+  sparse: there Metal2 is at 8 to 9 %, Metal3 at 14 %, Metal4 at 10 to 11 % and Metal5 at 11 to
+  12 %. Fill for Metal2 to Metal4 goes almost wholly outside the SRAMs, and Metal5 fill is needed
+  over them as well.
+- Release 1.1 (SRAMs in one column, x 580 to 1365 um): the column is at 22 to 33 % on Metal2
+  to Metal5 over its full height. The standard-cell areas left of it (x 100 to 500 um) and right
+  of it (x 1400 to 1970 um) are at 7 to 15 %, and the outer 100 um columns at 1 to 5 %: that is
+  where most of the fill goes.
+- Release 2.0 (SRAMs in the lower left, x 400 to 1185 um up to y 752 um, and in two groups along
+  the top, y above 1126 um): the lower right is nearly empty, 1 to 2 % on Metal2 to Metal5 for
+  x above 1200 um and y below 200 um (3 to 5 % up to y 300 um); the left middle (x below 800 um,
+  y 800 to 1300 um) is at 7 to 10 %, and the outer 100 um columns at 3 to 9 %.
+- TopMetal1 is vertical power straps, 7.4 % evenly (100 um columns alternate 6 and 9 %), and its
+  fill goes between the straps. The block has no TopMetal2 at all, so the chip must bring
+  all of the 25 % there, over the block or elsewhere on the chip.
+- The global rules are the chip's: the block's global figures say how much the rest of the chip
+  or the fill over the block must make up. The window rules bind on any 800 x 800 um area of the
+  chip, and this block is large enough that windows wholly inside it exist, so fill over the
+  block itself is needed on Metal2 to Metal5.
+
+What was not measured
+~~~~~~~~~~~~~~~~~~~~~
+
+- Activ and GatPoly density (AFil.g to AFil.g3, GFil.g). The kit deck's runs made as the check above put
+  Activ at 34.82 % globally in release 1.1, just below AFil.g's 35 %, and at 39.64 % in release
+  2.0, and GatPoly at 21.45 % and 23.20 % (GFil.g, minimum 15 %). Activ fill is the chip's too, but
+  it is not part of ``make density``.
+- The slit rule Slt.i (the block has no slit shapes) and the nofill layers (datatype 23), which
+  can keep fill out of areas. Whether the SRAMs allow fill over them is for the macros' documentation,
+  and was not measured here.
+- Windows of the chip that straddle the block's edge, which depend on what surrounds the block.
+- TopMetal window density, for which the rules have no rule.

@@ -796,4 +796,4 @@ The early registers behind the gates' buffer trees set the skew, so there is no 
 Layout run 55 (runs/b_clock_balance.rst) adds a balance after the tree builder: late branches lose a single-load buffer, each SRAM's leaf buffer is sized towards a floor 0.45 ns under the latest register, and registers under that floor get a clock buffer.
 B's route stage repairs hold with 0.05 ns in hand, since the hold ECO pads every end under 0.05 ns at sign-off's extraction after it.
 Layout run 57, release 2.0, adds the trunk's double width and spacing to every clk_line net above the last buffers before the registers and SRAMs.
-Routed, run 57 gives 2.858 ns of insertion, 0.523 ns of skew with the SRAMs and hold cells of 1.783% (release 2.0's release run), within the specification's limits and still outside the plan's 2.85 ns, 0.50 ns and 1.5%.
+Routed, run 57 gives 2.858 ns of insertion, 0.523 ns of skew with the SRAMs and hold cells of 1.783% at our own extraction (release 2.0's release run), and 2.932 ns and 0.562 ns at sign-off's own extraction (release 2.0's second release run, runs/release_2_0_close.rst), within the specification's limits and still outside the plan's 2.85 ns, 0.50 ns and 1.5%, which signoff/pending lists as missed.

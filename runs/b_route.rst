@@ -41,8 +41,12 @@ Clock tree
 
 The plan's recipe builds a subtree in each channel before the tree builder, and gives the builder
 sg13g2_buf_16 for its upper levels. Before the clock stage was written, the recipe and changes to
-it were tried as clock estimates on the global route (a copy of ``flow/clock_estimate.tcl`` with
-each change, about a minute each, insertion at the registers on placement wires). The copies are not in the repository, so these estimates cannot be rebuilt:
+it were tried as clock estimates on the global route (``flow/clock_estimate.tcl``, about a minute
+each, insertion at the registers on placement wires). The first estimate is the script as
+committed, and ``make b-clock-estimate`` on the global route of the release 2.0 run gives its four
+figures again. Each of the others ran from a copy of the script with its change. Those copies were
+never committed and are lost, so their estimates cannot be rebuilt. The last column gives each
+change as far as this record and the history of the clock scripts show it.
 
 .. list-table::
    :header-rows: 1
@@ -51,38 +55,47 @@ each change, about a minute each, insertion at the registers on placement wires)
      - Mean / latest (ns)
      - Skew (ns)
      - SRAMs ahead (ns)
+     - Change against ``flow/clock_estimate.tcl``
    * - the plan's recipe
      - 2.681 / 2.886
      - 0.401
      - 0.186
+     - none (channel subtrees first, ``-tree_buf sg13g2_buf_16`` from ``flow/settings_b.mk``)
    * - channel subtrees kept from the builder (dont_touch)
      - 2.944 / 3.105
      - 0.421
      - 0.235
+     - the channel subtrees' nets set dont_touch before the tree builder, by commands that were not kept
    * - the same, each channel root driving the trunk level itself
      - 2.915 / 3.051
      - 0.374
      - 0.121
+     - as the row above, with each channel root driving the trunk level itself (one buffer level fewer). ``flow/channel_clock.tcl`` never held this change, so its code cannot be reconstructed
    * - gate copies for every 64 loads
      - 2.537 / 2.784
      - 0.503
      - 0.255
+     - a copy of each clock gate for every 64 of its loads before the tree builder. The copying code was never committed (``build_gate_trees`` is run 47's replacement for it), and whether the dont_touch of the rows above stayed is not recorded
    * - gate copies, builder's channel buffers joined in three passes
      - 2.537 / 2.749
      - 0.494
      - 0.251
+     - as the row above, with ``keep_clock_leaves clkbuf_`` run three times in place of once, as ``flow/cts_b.tcl`` runs it
    * - the same with sink clusters up to 100 um (run 46)
      - 2.524 / 2.658
      - 0.463
      - 0.215
+     - as the row above, with ``-sink_clustering_max_diameter 100`` in place of 60 (``B_CTS_CLUSTER_DIAMETER``). Run 46's own stage script was not kept either
    * - no gate copies, clusters up to 100 um
      - 2.854 / 3.152
      - 0.587
      - 0.167
+     - ``-sink_clustering_max_diameter 100`` without gate copies. Whether ``keep_clock_leaves`` ran three times is not recorded
    * - gate subtrees, gates in the middle of their loads (run 47)
      - 2.678 / 2.857
      - 0.558
      - 0.208
+     - ``build_gate_trees 64 8 sg13g2_buf_8 sg13g2_buf_16`` after the channel subtrees, clusters up to 100 um and three passes of ``keep_clock_leaves``, as in run 47's clock stage. Its mean and latest are 0.001 ns above that stage's first tree report (2.677 / 2.856 ns), which the record does not explain
 
 Three causes were found by following the latest registers back to the clock mux.
 
