@@ -30,7 +30,7 @@ release bars accept such rows was tried with a whole run of signoff/hearnet_b.to
 so the rows stand in signoff/pending, and ``signoff lock`` passes with them.
 
 On B's own clock records, a pending list without B's rows, and the rows with the insertion
-target raised to 2.95 ns so that it is met, each fail (tests/clock_report.py, the current commit):
+target raised to 2.95 ns so that it is met, each fail (tests/clock_report.py of commit 16e4669):
 
 .. code-block:: text
 
@@ -219,3 +219,14 @@ both GDS files as a check of the density script, and it flagged the same windows
 same densities.
 
 Not run: ``make signoff`` on its own, which is the same sequence without the release bars.
+
+CI
+--
+
+``env HOME= bash .ci/run`` in a fresh clone of commit 16e4669, with build/ linked to an empty folder
+and nothing else running, ended with exit code 0 after 1,780 s, 20 s inside the 30-minute aim. CI on
+8a9b5b0 had taken 1,299 s. The new bad cases (design targets, density, power table) take a few
+seconds together, and the rest of the growth was not traced. An earlier CI run of the same commit
+beside the release run took 1,831 s. In CI the clock report of release 1.0 has no sign-off run to
+take parasitics from and prints 2.957 ns of clk_line insertion, which passes the bar that sign-off's
+parasitics fail.
