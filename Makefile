@@ -173,3 +173,4 @@ include flow/views.mk
 include ci.mk
 include eco.mk
 include b.mk
+include b21.mk

@@ -3,7 +3,7 @@
 
 include flow/settings_b.mk
 
-B_DIR := build/b
+B_DIR ?= build/b
 B_FLOW ?= $(B_DIR)/flow
 B_ECO_FLOW ?= $(B_DIR)/eco_flow
 B_NETLIST := $(ECO_NETLIST)
@@ -54,7 +54,8 @@ $(B_FLOW)/3_pdn.odb: $(B_FLOW)/3_pdn.sum
 
 # Placement
 $(B_FLOW)/4_place.sum: $(B_FLOW)/3_pdn.odb FORCE
-	$(call stamp,$(B_FLOW)/3_pdn.odb flow/place.tcl flow/scan_stitch.tcl flow/buffer_tree.tcl flow/regions.tcl $(LAYOUT_COMMON) $(SDC_FUNC),$(PLACE_SETTINGS))
+	$(call stamp,$(B_FLOW)/3_pdn.odb flow/place.tcl flow/scan_stitch.tcl flow/buffer_tree.tcl flow/regions.tcl $(LAYOUT_COMMON) \
+		$(SDC_FUNC) $(if $(SPARE_CELLS),flow/spares.tcl),$(PLACE_SETTINGS) $(if $(SPARE_CELLS),$(SPARE_SETTINGS)))
 
 $(B_FLOW)/4_place.odb: $(B_FLOW)/4_place.sum
 	$(call run_b_layout,4_place,place)
@@ -151,14 +152,15 @@ b-ir-estimate: $(B_FLOW)/4_place.odb flow/ir_estimate.tcl
 # (2.85 ns of clk_line insertion, 0.50 ns of skew with the SRAMs and 1.5% of hold-only cells),
 # whose misses signoff/pending lists, and the electrical margin is 15% of each limit. The clock
 # report and the views take sign-off's extraction of the same layout.
-B_CONFIG := signoff/hearnet_b.toml
+B_CONFIG ?= signoff/hearnet_b.toml
 B_SIGNOFF_OUT ?= build/signoff/hearnet_b
-B_LAYOUT_RUN := 57
+B_LAYOUT_RUN ?= 57
+B_TARGETS_CONFIG ?= hearnet_b
 B_CHECK_VARS = FLOW_OUT=$(B_ECO_FLOW) NETLIST=$(B_NETLIST) RTL="$(ECO_RTL)" CHECK_DIR=$(B_DIR)/checks \
 	EQ_DIR=$(B_DIR)/eq CLK_DIR=$(B_DIR)/clk MARGIN_DIR=$(B_DIR)/margin VIEWS_DIR=$(B_DIR)/views \
 	VIEWS_LAYOUT_RUN=$(B_LAYOUT_RUN) VIEWS_SIGNOFF_REPORT=$(B_SIGNOFF_OUT)/report.json \
 	VIEWS_HOLD_TABLE=$(B_DIR)/clk/hold/hold_table.txt OUTLINE_REFERENCE=tests/cases/outline_b_frozen.txt \
-	TARGETS_CONFIG=hearnet_b CLOCK_TARGETS="--target line_insertion=2.85 --target line_skew=0.50" \
+	TARGETS_CONFIG=$(B_TARGETS_CONFIG) CLOCK_TARGETS="--target line_insertion=2.85 --target line_skew=0.50" \
 	HOLD_TARGETS="--target hold_cells=1.5" MARGIN_PERCENT=15 CLOCK_PARASITICS=$(B_SIGNOFF_OUT) \
 	VIEWS_PARASITICS=$(B_SIGNOFF_OUT) VIEWS_CLOCK_RECORDS=$(B_DIR)/clk/arrivals.tsv
 

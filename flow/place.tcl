@@ -23,6 +23,12 @@ foreach inst $interface_flops {
     $inst setPlacementStatus PLACED
 }
 
+# Spare cells
+# They join the scan chains and the reset and scan enable trees built below.
+if {[info exists ::env(SPARE_CELLS)] && $::env(SPARE_CELLS) ne ""} {
+    source flow/spares.tcl
+}
+
 # Scan chains
 source flow/scan_stitch.tcl
 

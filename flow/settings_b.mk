@@ -37,6 +37,13 @@ B_CTS_BALANCE_SKEW := 0.45
 # the route stage needs less in hand than release 1.0's ROUTE_HOLD_MARGIN. With 0.1 ns, hold cells
 # took 2.283% of the standard-cell area in run 48, and with 0.05 ns 1.756% in run 54 (hold table).
 B_ROUTE_HOLD_MARGIN := 0.05
+# Release 2.1's route stage keeps no margin: in layout run 60, 230 ends came out of detailed
+# routing under 0.05 ns, most of them still positive, and the routed repair, which may not use
+# delay cells, padded them with 1,095 sg13g2_buf_4 (2.5% of hold cells in all). The hold ECO
+# pads every end under B_ECO_HOLD_MARGIN at sign-off's extraction with one delay cell each.
+ifeq ($(B_SPARES),1)
+B_ROUTE_HOLD_MARGIN := 0.0
+endif
 # Decap cells with their capacitance in fF. Neither the Liberty nor the LEF gives one, so it is
 # taken from an AC simulation of the kit's cell netlist at 1.2 V (flow/decap_cap.sp).
 B_DECAP_CELLS := sg13g2_decap_8 35.5 sg13g2_decap_4 17.9
@@ -48,7 +55,23 @@ B_ECO_HOLD_MARGIN := 0.05
 B_ECO_HOLD_CELL := sg13g2_dlygate4sd3_1
 B_ECO_SEARCH := 60
 
+# Spare cells
+# Release 2.1 (B_SPARES=1) places a cluster of spares at the centroid of the registers in each
+# square of a grid turned by 45 degrees, SPARE_PITCH along x plus y, and more clusters until
+# every register lies within SPARE_REACH um of a spare flop, counted in x plus y.
+ifeq ($(B_SPARES),1)
+SPARE_PITCH := 250
+SPARE_REACH := 150
+SPARE_TIE_LOADS := 8
+SPARE_RING_FLOPS := 2
+# A count of 1/2 puts the cell into every second cluster.
+SPARE_CELLS := sg13g2_sdfrbpq_1 1 sg13g2_inv_1 1 sg13g2_nand2_1 1 sg13g2_nor2_1 1 sg13g2_a22oi_1 1 \
+	sg13g2_inv_1 1/2 sg13g2_a21oi_1 1/2 sg13g2_nor2b_1 1/2 sg13g2_and2_1 1/2 sg13g2_buf_2 1/2 \
+	sg13g2_dlygate4sd3_1 1/2
+endif
+SPARE_SETTINGS := SPARE_PITCH SPARE_REACH SPARE_TIE_LOADS SPARE_RING_FLOPS SPARE_CELLS
+
 B_CTS_SETTINGS := B_CTS_OPTIONS B_CTS_GATE_LOADS B_CTS_CLUSTER_DIAMETER B_CTS_BALANCE_CEILING B_CTS_BALANCE_SKEW
 B_ROUTE_SETTINGS := B_ROUTE_HOLD_MARGIN B_DECAP_CELLS
 B_ECO_SETTINGS := B_ECO_HOLD_MARGIN B_ECO_HOLD_CELL B_ECO_SEARCH
-export $(B_CTS_SETTINGS) $(B_ROUTE_SETTINGS) $(B_ECO_SETTINGS)
+export $(B_CTS_SETTINGS) $(B_ROUTE_SETTINGS) $(B_ECO_SETTINGS) $(SPARE_SETTINGS)
