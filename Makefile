@@ -174,3 +174,4 @@ include ci.mk
 include eco.mk
 include b.mk
 include b21.mk
+include r21.mk

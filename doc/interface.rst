@@ -276,6 +276,23 @@ SWAP_HOLD takes its reset value 0 with the other registers: while rst_line_n is 
 A ring reset does not change SWAP_HOLD.
 Since ADAPT_EN shares the register, a write to CTRL sets both bits, so firmware that changes one keeps the other's value.
 
+Hold-wait flag (metal-only rehearsal, not a release)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+This section describes a change that is made only to rehearse a metal-only ECO on release 2.1's routed database.
+It belongs to no release: every release reads STATUS bit 3 as 0, and the rehearsal reads ID as 0x484E0003.
+The rehearsal's layout is kept to show that release 2.1's spare cells can carry a late fix.
+
+STATUS bit 3 (HOLD_WAITED) tells the canceller's firmware, once it has recalibrated, whether swap hold held back a row since its last write to CTRL.
+
+* The flag is set in the cycle after any clk_line cycle in which SWAP_HOLD is 1 and the buffer holds a row that has not started. A row counts from the cycle after it is taken, as it holds its place (Swaps), and a row that is going out does not count.
+* A write to CTRL clears it in its write cycle (Swap hold). If SWAP_HOLD is 1 after the write and a row still waits, the flag is set again from the second cycle after the write cycle. A read that follows the write over the ring therefore finds it set again.
+* It then stays 1 until the next write to CTRL, even when the waiting row is dropped by a loss or retrain. The write that clears SWAP_HOLD therefore clears the flag too.
+* With SWAP_HOLD at 0 throughout, the flag stays 0, and the block behaves as release 1.1.
+* It takes its reset value 0 with the other registers, and a ring reset does not change it.
+
+Firmware reads STATUS before it writes CTRL to clear SWAP_HOLD. If HOLD_WAITED is 1, rows were held back, and the canceller may still be using coefficients older than the hold.
+
 Register ring
 -------------
 
@@ -355,7 +372,7 @@ All registers are in the clk_line domain and take their reset values while rst_l
    * - 0x0000
      - ID
      - RO
-     - 0x484E0001 in release 1.0, 0x484E0002 from release 1.1
+     - 0x484E0001 in release 1.0, 0x484E0002 from release 1.1, 0x484E0003 in the metal-only rehearsal
      - block identifier and version
    * - 0x0004
      - CTRL
@@ -381,7 +398,7 @@ All registers are in the clk_line domain and take their reset values while rst_l
      - STATUS
      - RO
      - 0
-     - bit 0 ready (memory clearing done), bit 1 locked, bit 2 swap busy (a row held in the buffer, including one going out, or a subband marked)
+     - bit 0 ready (memory clearing done), bit 1 locked, bit 2 swap busy (a row held in the buffer, including one going out, or a subband marked); bit 3 HOLD_WAITED, in the metal-only rehearsal only (Hold-wait flag)
    * - 0x0018
      - SAMPLES
      - RO

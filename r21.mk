@@ -1,0 +1,110 @@
+# Metal-only rehearsal on release 2.1: the hold-wait flag made through spare cells alone, on
+# release 2.1's routed database, included by the Makefile. It is no release.
+
+R21_DIR := build/r21
+R21_SRC := $(R21_DIR)/src
+R21_PATCHES := eco/rehearsal/rtl.patch eco/rehearsal/bench.patch
+R21_DESIGN := $(R21_DIR)/design.json
+R21_RTL = $(addprefix $(R21_SRC)/,$(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))'))
+R21_SYNTH_DIR := $(R21_DIR)/synth
+R21_NETLIST := $(R21_SYNTH_DIR)/hearnet.v
+R21_BASE := $(B21_DIR)/eco_flow
+R21_FLOW := $(R21_DIR)/flow
+
+.PHONY: r21 r21-synth r21-edits
+
+r21: $(R21_DESIGN)
+r21-synth: $(R21_NETLIST)
+r21-edits: $(R21_DIR)/spare_edits.tcl
+
+# Patched copy
+# Release 1.1's patched copy takes the rehearsal's patches on top, and its generator writes the
+# cases again.
+$(R21_DIR)/src.sum: $(ECO_DESIGN) FORCE
+	$(call stamp,$(ECO_DIR)/src.sum $(R21_PATCHES) eco/design_json.py)
+
+$(R21_DESIGN): $(R21_DIR)/src.sum
+	@echo "patched copy of the rehearsal in $(R21_SRC)"
+	@rm -rf $(R21_SRC)
+	@cp -r $(ECO_SRC) $(R21_SRC)
+	@rm -rf $(R21_SRC)/build
+	@for patch in $(R21_PATCHES); do patch -s -p1 -d $(R21_SRC) < $$patch; done
+	@cd $(R21_SRC) && python3 model/gen_cases.py > gen_cases.log
+	@python3 eco/design_json.py $(R21_SRC) > $@
+
+# Synthesis of the rehearsal
+$(R21_SYNTH_DIR)/synth.sum: $(R21_DESIGN) FORCE
+	$(call stamp,$(R21_RTL) $(SYNTH_SCRIPT) $(SDC_FUNC) tools/tools.mk)
+
+$(R21_NETLIST): $(R21_SYNTH_DIR)/synth.sum
+	@echo "synthesis of the rehearsal"
+	@SYNTH_TOP=hearnet SYNTH_FILES="$(R21_RTL)" SYNTH_SDC=$(SDC_FUNC) SYNTH_OUT=$(R21_SYNTH_DIR) \
+		SYNTH_LIBS="$(SLOW_LIBS)" SYNTH_THREADS=8 $(SYNTH_RUN) > $(R21_SYNTH_DIR)/synth.log 2>&1 \
+		|| { tail -40 $(R21_SYNTH_DIR)/synth.log; exit 1; }
+
+# Edits on spares
+# The change's gates are written by hand in eco/rehearsal/change.tcl against the database's nets,
+# because release 1.1's edit finder, which compares random simulations, saw no difference at the
+# STATUS read (its address decode is true once in 65,536 random addresses). flow/eco_spares.py
+# maps them onto the nearest spares and buffers the long nets with spare buffers.
+$(R21_DIR)/spare_edits.tcl: eco/rehearsal/change.tcl flow/eco_spares.py $(R21_BASE)/7_route.def
+	@mkdir -p $(@D)
+	python3 flow/eco_spares.py --edits $< --def $(R21_BASE)/7_route.def --tcl $@.new --report $(R21_DIR)/spares_used.tsv
+	@mv $@.new $@
+
+# Metal-only stage on release 2.1's routed database
+$(R21_FLOW)/7_route.sum: $(R21_DIR)/spare_edits.tcl FORCE
+	$(call stamp,$(R21_DIR)/spare_edits.tcl $(R21_BASE)/7_route.odb flow/eco_metal.tcl $(LAYOUT_COMMON) $(SDC_FUNC) $(SDC_SHIFT))
+
+$(R21_FLOW)/7_route.odb: $(R21_FLOW)/7_route.sum
+	@echo "layout stage of the metal-only rehearsal"
+	@cp $(R21_BASE)/floorplan.json $(R21_BASE)/scan_chains.txt $(R21_BASE)/7_route_hold_cells.tsv $(R21_FLOW)/
+	@FLOW_OUT=$(R21_FLOW) ECO_START=$(R21_BASE)/7_route.odb ECO_EDITS=$(R21_DIR)/spare_edits.tcl \
+		$(LAYOUT_RUN) flow/eco_metal.tcl > $(R21_FLOW)/7_route.log 2>&1 || { tail -40 $(R21_FLOW)/7_route.log; rm -f $@; exit 1; }
+	@grep "^eco: " $(R21_FLOW)/7_route.log
+
+$(R21_FLOW)/hearnet.gds: $(R21_FLOW)/7_route.odb flow/gds.py
+	@echo "gds of the metal-only rehearsal"
+	@$(GDS_RUN) -r flow/gds.py -rd design=$(R21_FLOW)/7_route.def -rd out=$@ -rd platform=$(PLATFORM_DIR) \
+		-rd lefs="$(TECH_LEF) $(CELL_LEF) $(MACRO_LEFS)" -rd gds="$(GDS_FILES)" > $(R21_FLOW)/gds.log 2>&1 \
+		|| { tail -20 $(R21_FLOW)/gds.log; rm -f $@; exit 1; }
+	@tail -1 $(R21_FLOW)/gds.log
+
+.PHONY: r21-route r21-gds r21-bench r21-fault r21-signoff r21-pictures
+r21-route: $(R21_FLOW)/7_route.odb
+r21-gds: $(R21_FLOW)/hearnet.gds
+r21-bench: $(R21_DESIGN)
+	$(SIGNOFF) run $(R21_CONFIG) -j $(SIGNOFF_JOBS) --only lock,design,bench,coverage,mutants --out build/signoff_r21_ci
+	cd $(R21_SRC) && python3 -m pytest -q tests/test_model.py
+
+# Planted fault
+# A scratch copy takes eco/rehearsal/faults/hold_waited_not_sticky.patch, a deliberate test bug
+# that lets the flag follow its condition. Run hold_waited of the copy's bench must fail.
+R21_FAULT_DIR := $(R21_DIR)/fault_not_sticky
+
+r21-fault: $(R21_DESIGN)
+	@rm -rf $(R21_FAULT_DIR)
+	@mkdir -p $(R21_FAULT_DIR)
+	@cp -r $(R21_SRC) $(R21_FAULT_DIR)/src
+	@patch -s -p1 -d $(R21_FAULT_DIR)/src < eco/rehearsal/faults/hold_waited_not_sticky.patch
+	@if $(MAKE) --no-print-directory -C $(R21_FAULT_DIR)/src -I $(CURDIR) -f tb/bench.mk bench \
+		> $(R21_FAULT_DIR)/bench.log 2>&1; then \
+		cat $(R21_FAULT_DIR)/bench.log; echo "r21-fault: the bench passed with a flag that does not hold"; exit 1; fi
+	@grep "^PASS\|^FAIL" $(R21_FAULT_DIR)/bench.log
+	@grep -q "^FAIL  test=hold_waited " $(R21_FAULT_DIR)/bench.log \
+		|| { echo "r21-fault: run hold_waited did not fail"; exit 1; }
+	@echo "PASS r21-fault: run hold_waited fails with a flag that does not hold"
+
+# Sign-off of the rehearsal
+R21_CONFIG := signoff/hearnet_r21.toml
+R21_SIGNOFF_OUT ?= build/signoff/hearnet_r21
+
+r21-signoff: $(R21_FLOW)/hearnet.gds
+	@failed=; \
+	$(SIGNOFF) run $(R21_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(R21_SIGNOFF_OUT) || failed="$$failed sign-off"; \
+	$(MAKE) r21-fault || failed="$$failed fault"; \
+	if [ -n "$$failed" ]; then echo "FAIL r21-signoff:$$failed"; exit 1; fi
+
+r21-pictures: $(R21_FLOW)/hearnet.gds
+	@PICTURE_DEF=$(R21_FLOW)/7_route.def PICTURE_PNG=$$PWD/$(R21_FLOW)/7_route PICTURE_WIDTH=700 \
+		$(PICTURE_RUN) flow/eco_picture.tcl > $(R21_FLOW)/picture.log 2>&1 || { tail -20 $(R21_FLOW)/picture.log; exit 1; }

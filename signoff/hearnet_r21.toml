@@ -1,0 +1,118 @@
+# Metal-only rehearsal on release 2.1: the hold-wait flag through spare cells alone. It is no
+# release.
+
+include = "signoff/hearnet_b.limits.toml"
+design = "build/r21/design.json"
+
+[vars]
+flow = "build/r21/flow"
+synth = "build/r21/synth"
+
+[files]
+synth = "$synth/hearnet.v"
+def = "$flow/7_route.def"
+gds = "$flow/hearnet.gds"
+
+# Modes
+[[mode]]
+name = "func"
+sdc = ["constraints/hearnet_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/hearnet_shift.sdc"]
+
+# SRAMs
+[[macro]]
+name = "RM_IHPSG13_1P_64x64_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+
+# Scan
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops, chains and lockup latches are added by the layout flow after synthesis"
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches where a scan chain passes from the clk_ring tree to the clk_line tree"
+
+# Crossings between clk_line and clk_ring, and the asynchronous resets
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_regs.ack_toggle", "u_regs.line_up", "u_ring_node.req_toggle"]
+reason = "request and acknowledge toggles, and the line side's ready level, each through a two-stage hn_sync"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_line_n"]
+to = ["u_rst_line_sync.sync_meta", "u_rst_line_sync.sync_out"]
+reason = "outside reset pin, asserted asynchronously and released through the line reset synchroniser"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_ring_n"]
+to = ["u_rst_ring_sync.sync_meta", "u_rst_ring_sync.sync_out"]
+reason = "outside reset pin, asserted asynchronously and released through the ring reset synchroniser"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_ring_node.ring_up"]
+reason = "the ring side's up level resets the line side's request synchronisers, so a ring reset blocks requests and realigns the toggles"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.ack_rdata", "u_regs.ack_status"]
+to = ["u_ring_node.response_data", "u_ring_node.response_status"]
+reason = "answer held on the line side until the ring side sees the acknowledge toggle through its synchroniser"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring_node.req_addr", "u_ring_node.req_wdata", "u_ring_node.req_write"]
+to = ["u_regs.cmd_addr", "u_regs.cmd_low", "u_regs.cmd_thresh", "u_regs.cmd_write"]
+reason = "request held on the ring side until the line side takes it on the request toggle's synchroniser output"
+
+# Registers that synthesis joined or renamed
+[[retimed]]
+registers = ["u_ring_node.*"]
+reason = "synthesis joins the ring node's equal delay-line registers (stage_fill into stage_data, out_word and out_index into the stage registers), so their names no longer pair with the RTL's; the equivalence checker proves the netlist equal to the RTL (make equiv)"
+
+# Counters that hold at 0xFFFF
+# Run saturate plays 3.3 million line cycles, about five minutes for each start at gate level, so
+# it stands as a bench of its own: bench, coverage and mutants take it, the gate-level runs don't.
+[[extra_bench]]
+top = "hearnet_tb"
+files = ["build/r21/src/tb/hearnet_tb.sv"]
+plusargs = ["+test=saturate +cases=build/r21/src/tests/cases"]
+
+# The change is made in metal and via layers alone
+[frozen]
+start = "build/b21/eco_flow/7_route.def"
+keep = ["base_layers", "ports", "pins", "pin_order", "outline"]
+reason = "a metal-only change: spare cells of release 2.1 are rewired, and no cell is added, removed, resized or moved"
+
+[[goal]]
+figure = "cells_added"
+max = 0
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+# The edits route 44 nets again (18 spares, their tie nets, and the nets they join); the goal
+# leaves room for a few more that the router reroutes beside them.
+[[goal]]
+figure = "nets_rerouted"
+max = 100
