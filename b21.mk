@@ -20,6 +20,7 @@ spares-check: $(B21_DIR)/eco_flow/hearnet.gds
 		--lef $(CELL_LEF) | tee $(B21_DIR)/spares.txt
 
 spares-check-bad:
+	@mkdir -p build
 	! python3 tests/check_spares.py --def tests/cases/spares_bad/bad.def --settings flow/settings_b.mk \
 		--lef $(CELL_LEF) > build/spares_bad.log
 	cat build/spares_bad.log

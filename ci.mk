@@ -55,12 +55,13 @@ ci-early: $(FLOW_OUT)/4_place.odb
 
 # Project checks
 ci-checks: check-floorplan outline-check outline-check-bad floorplan-fit-bad views-check views-check-bad scan-check scan-check-bad xcheck xcheck-bad equiv equiv-bad clock-report hold-table hold-table-bad targets-bad electrical-margin electrical-margin-bad \
-	power-table-bad density-bad
+	power-table-bad density-bad spares-check-bad
 
 # Everything from a clean checkout to GDS, then the whole sign-off, the project's checks and the
-# views, for release 1.0, then for the ECO of release 1.1 on it, then for Hear-Net B, and the
-# density and power tables of the releases. A part that fails does not stop the later ones, so
-# that one run judges all three, and the target fails at the end, naming every part that failed.
+# views, for release 1.0, then for the ECO of release 1.1 on it, then for release 2.1 and the
+# metal-only rehearsal on it, and the density and power tables of the releases. Release 2.0 is
+# rebuilt from its own release commit (README). A part that fails does not stop the later ones,
+# so that one run judges all four, and the target fails at the end, naming every part that failed.
 signoff:
 	$(MAKE) -j 2 signoff-layouts
 	@failed=; \
@@ -68,17 +69,18 @@ signoff:
 	$(MAKE) -k ci-checks CLOCK_PARASITICS=$(SIGNOFF_OUT) || failed="$$failed checks"; \
 	$(MAKE) views-summary VIEWS_SIGNOFF_REPORT=$(SIGNOFF_OUT)/report.json || failed="$$failed views-summary"; \
 	$(MAKE) eco-signoff || failed="$$failed eco-signoff"; \
-	$(MAKE) b-signoff || failed="$$failed b-signoff"; \
+	$(MAKE) b21-signoff || failed="$$failed b21-signoff"; \
+	$(MAKE) r21-signoff || failed="$$failed r21-signoff"; \
 	$(MAKE) -k density power-table || failed="$$failed tables"; \
 	if [ -n "$$failed" ]; then echo "FAIL signoff:$$failed"; exit 1; fi; \
-	echo "PASS signoff: release 1.0, release 1.1 and Hear-Net B"
+	echo "PASS signoff: release 1.0, release 1.1, release 2.1 and the metal-only rehearsal"
 
-# Power by component of the three sign-off runs
+# Power by component of the four sign-off runs
 POWER_TABLE := build/power_table.rst
 
 power-table:
 	python3 flow/power_table.py --run "release 1.0=$(SIGNOFF_OUT)" --run "release 1.1=$(ECO_SIGNOFF_OUT)" \
-		--run "release 2.0=$(B_SIGNOFF_OUT)" > $(POWER_TABLE).new
+		--run "release 2.1=$(B21_SIGNOFF_OUT)" --run "rehearsal=$(R21_SIGNOFF_OUT)" > $(POWER_TABLE).new
 	mv $(POWER_TABLE).new $(POWER_TABLE)
 	head -n 30 $(POWER_TABLE)
 
@@ -98,12 +100,12 @@ power-table-bad:
 		|| { cat $(CHECK_DIR)/power_bad_unparseable.log; echo "FAIL $@: case unparseable, exit $$code, not 2 naming line 4"; exit 1; }
 	@echo "PASS $@: both broken cases fail as they should"
 
-# Release 1.0's layout and B's are independent, so they run side by side.
-signoff-layouts: signoff-layout-release b-flow
+# Release 1.0's layout and release 2.1's are independent, so they run side by side.
+signoff-layouts: signoff-layout-release b21-flow
 
 signoff-layout-release:
 	$(MAKE) flow FLOW_LAST=gds
 
 release:
 	$(MAKE) signoff SIGNOFF_FLAGS=--release SIGNOFF_OUT=build/signoff/release ECO_SIGNOFF_OUT=build/signoff/release_eco \
-		B_SIGNOFF_OUT=build/signoff/release_b
+		B21_SIGNOFF_OUT=build/signoff/release_b21 R21_SIGNOFF_OUT=build/signoff/release_r21
