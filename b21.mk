@@ -3,7 +3,7 @@
 
 B21_DIR := build/b21
 B21_SIGNOFF_OUT ?= build/signoff/hearnet_b21
-B21_LAYOUT_RUN := 61
+B21_LAYOUT_RUN := 64
 B21_VARS = B_DIR=$(B21_DIR) B_SPARES=1 B_CONFIG=signoff/hearnet_b21.toml B_SIGNOFF_OUT=$(B21_SIGNOFF_OUT) \
 	B_LAYOUT_RUN=$(B21_LAYOUT_RUN) B_TARGETS_CONFIG=hearnet_b21
 B21_STAGES := floorplan scan pdn place grt cts route gds eco final flow pictures check-floorplan clock-estimate \

@@ -79,7 +79,8 @@ r21-bench: $(R21_DESIGN)
 
 # Planted fault
 # A scratch copy takes eco/rehearsal/faults/hold_waited_not_sticky.patch, a deliberate test bug
-# that lets the flag follow its condition. Run hold_waited of the copy's bench must fail.
+# that lets the flag follow its condition. Run swap_hold of the copy's bench, whose last part is
+# hold_waited, must fail.
 R21_FAULT_DIR := $(R21_DIR)/fault_not_sticky
 
 r21-fault: $(R21_DESIGN)
@@ -91,9 +92,10 @@ r21-fault: $(R21_DESIGN)
 		> $(R21_FAULT_DIR)/bench.log 2>&1; then \
 		cat $(R21_FAULT_DIR)/bench.log; echo "r21-fault: the bench passed with a flag that does not hold"; exit 1; fi
 	@grep "^PASS\|^FAIL" $(R21_FAULT_DIR)/bench.log
-	@grep -q "^FAIL  test=hold_waited " $(R21_FAULT_DIR)/bench.log \
-		|| { echo "r21-fault: run hold_waited did not fail"; exit 1; }
-	@echo "PASS r21-fault: run hold_waited fails with a flag that does not hold"
+	@grep -q "^FAIL  test=swap_hold " $(R21_FAULT_DIR)/bench.log \
+		|| { echo "r21-fault: run swap_hold did not fail"; exit 1; }
+	@grep -m 3 "HOLD_WAITED" $(R21_FAULT_DIR)/bench.log $(R21_FAULT_DIR)/src/build/tb/verilator/test=swap_hold.log | grep ERROR
+	@echo "PASS r21-fault: run swap_hold fails in its part hold_waited with a flag that does not hold"
 
 # Sign-off of the rehearsal
 R21_CONFIG := signoff/hearnet_r21.toml
@@ -105,6 +107,11 @@ r21-signoff: $(R21_FLOW)/hearnet.gds
 	$(MAKE) r21-fault || failed="$$failed fault"; \
 	if [ -n "$$failed" ]; then echo "FAIL r21-signoff:$$failed"; exit 1; fi
 
+# Picture of the spares that the change took and of its new nets, over the SRAMs
 r21-pictures: $(R21_FLOW)/hearnet.gds
-	@PICTURE_DEF=$(R21_FLOW)/7_route.def PICTURE_PNG=$$PWD/$(R21_FLOW)/7_route PICTURE_WIDTH=700 \
-		$(PICTURE_RUN) flow/eco_picture.tcl > $(R21_FLOW)/picture.log 2>&1 || { tail -20 $(R21_FLOW)/picture.log; exit 1; }
+	@grep -o "make_net {[^}]*}" $(R21_DIR)/spare_edits.tcl | sed 's/make_net {//; s/}//' > $(R21_FLOW)/picture_nets.txt
+	@PICTURE_DEF=$(R21_FLOW)/7_route.def PICTURE_PNG=$$PWD/$(R21_FLOW)/rehearsal.png PICTURE_WIDTH=700 \
+		PICTURE_KEEP="^($$(grep -o 'eco_use_spare {[^}]*}' $(R21_DIR)/spare_edits.tcl | sed 's/eco_use_spare {//; s/}//' | paste -sd'|'))$$" \
+		PICTURE_NETS=$(R21_FLOW)/picture_nets.txt $(PICTURE_RUN) flow/spare_picture.tcl > $(R21_FLOW)/picture.log 2>&1 \
+		|| { tail -20 $(R21_FLOW)/picture.log; exit 1; }
+	@grep "^picture:" $(R21_FLOW)/picture.log

@@ -58,6 +58,42 @@ balance_clock clk_line $::env(B_CTS_BALANCE_SKEW) sg13g2_buf_8 3 8 $::env(B_CTS_
 detailed_placement
 estimate_parasitics -placement
 
+# SRAMs far under the floor
+# A channel subtree can bring an SRAM's clock pin so early that no size of its leaf reaches the
+# floor. The leaf then gets clock buffers in front of its input, one at a time, each adding about
+# 0.1 ns, until the pin is within B_CTS_SRAM_LATE of the floor. A buffer in front of the SRAM pin
+# itself added 0.96 ns with sg13g2_buf_2 (layout run 62) and, with sg13g2_buf_16 in front of four
+# SRAMs, raised the fourteen SRAMs' mean by 0.17 ns (run 63), where hold cells at the SRAM inputs
+# grew from 1.30% to 1.90% of the standard-cell area.
+if {[info exists ::env(B_CTS_SRAM_LATE)] && $::env(B_CTS_SRAM_LATE) ne ""} {
+    set floor [expr {[latest_register clk_line] - $::env(B_CTS_BALANCE_SKEW)}]
+    set scale [[ord::get_db_block] getDbUnitsPerMicron]
+    for {set pass 0} {$pass < 3} {incr pass} {
+        set late 0
+        foreach pin [all_registers -clock clk_line -clock_pins] {
+            set arrival [pin_arrival $pin]
+            if {![is_macro_pin $pin] || $arrival eq "" || $arrival >= $floor - $::env(B_CTS_SRAM_LATE)} {
+                continue
+            }
+            set leaf [[net_driver [[sta::sta_to_db_pin $pin] getNet]] getInst]
+            set box [$leaf getBBox]
+            set place [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $scale}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $scale}]]
+            insert_buffer -buffer_cell sg13g2_buf_8 -load_pins [list [sta::db_to_sta_pin [$leaf findITerm A]]] \
+                -location $place -buffer_name clkbuf_sram_late -net_name clkbuf_sram_late
+            puts [format "clock balance: %s at %.3f ns, %.3f ns under the floor, its leaf behind one more buffer" \
+                [get_full_name $pin] $arrival [expr {$floor - $arrival}]]
+            incr late
+        }
+        if {!$late} {
+            break
+        }
+        keep_clock_leaves clkbuf_sram_late
+        detailed_placement
+        estimate_parasitics -placement
+    }
+    report_tree clk_line
+}
+
 # Ring tree insertion
 set ring_mux [get_cells -hierarchical u_clk_ring_mux.u_cell]
 if {![llength $ring_mux]} {
@@ -74,6 +110,25 @@ for {set step 0} {$step < 16} {incr step} {
     insert_buffer -buffer_cell sg13g2_dlygate4sd3_1 -net [get_full_name $root_net] \
         -buffer_name ring_tree_delay -net_name ring_tree_delay
     estimate_parasitics -placement
+}
+
+# Each delay cell moves the ring tree by about 0.6 ns, so the loop can stop just inside the match,
+# and the line tree still grows in the repairs that follow (0.342 ns routed in release 2.1's
+# layout run 61). Smaller delay cells then bring the ring tree nearer the middle.
+if {[info exists ::env(B_CTS_RING_CENTRE)] && $::env(B_CTS_RING_CENTRE) ne ""} {
+    for {set step 0} {$step < 4} {incr step} {
+        set line [tree_mean clk_line]
+        set ring [tree_mean clk_ring]
+        if {$line - $ring <= $::env(B_CTS_RING_CENTRE)} {
+            break
+        }
+        set root_net [get_nets -of_objects [get_pins [get_full_name $ring_mux]/X]]
+        insert_buffer -buffer_cell sg13g2_dlygate4sd1_1 -net [get_full_name $root_net] \
+            -buffer_name ring_tree_delay -net_name ring_tree_delay
+        estimate_parasitics -placement
+        puts [format "clock insertion: clk_line %.3f ns, clk_ring %.3f ns, a smaller delay cell added" \
+            [tree_mean clk_line] [tree_mean clk_ring]]
+    }
 }
 report_tree clk_ring
 

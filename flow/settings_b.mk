@@ -71,7 +71,18 @@ SPARE_CELLS := sg13g2_sdfrbpq_1 1 sg13g2_inv_1 1 sg13g2_nand2_1 1 sg13g2_nor2_1 
 endif
 SPARE_SETTINGS := SPARE_PITCH SPARE_REACH SPARE_TIE_LOADS SPARE_RING_FLOPS SPARE_CELLS
 
-B_CTS_SETTINGS := B_CTS_OPTIONS B_CTS_GATE_LOADS B_CTS_CLUSTER_DIAMETER B_CTS_BALANCE_CEILING B_CTS_BALANCE_SKEW
+# Release 2.1 only: the leaf of an SRAM clock pin more than B_CTS_SRAM_LATE ns under the balance
+# floor gets clock buffers in front of it, and the ring tree is brought within B_CTS_RING_CENTRE ns of the line tree
+# with smaller delay cells. In layout run 61 the statistics column's SRAMs stood 0.19 ns under the
+# floor (0.718 ns of skew with the SRAMs routed), and the ring tree 0.30 ns under the line tree
+# at the clock stage (0.342 ns routed).
+ifeq ($(B_SPARES),1)
+B_CTS_SRAM_LATE := 0.05
+B_CTS_RING_CENTRE := 0.15
+endif
+
+B_CTS_SETTINGS := B_CTS_OPTIONS B_CTS_GATE_LOADS B_CTS_CLUSTER_DIAMETER B_CTS_BALANCE_CEILING B_CTS_BALANCE_SKEW \
+	$(if $(B_SPARES),B_CTS_SRAM_LATE B_CTS_RING_CENTRE)
 B_ROUTE_SETTINGS := B_ROUTE_HOLD_MARGIN B_DECAP_CELLS
 B_ECO_SETTINGS := B_ECO_HOLD_MARGIN B_ECO_HOLD_CELL B_ECO_SEARCH
 export $(B_CTS_SETTINGS) $(B_ROUTE_SETTINGS) $(B_ECO_SETTINGS) $(SPARE_SETTINGS)

@@ -12,7 +12,7 @@ It belongs to no release. It is kept to show that release 2.1's spare cells can 
    * - rtl.patch
      - the register file's flag and new ID, STATUS bit 3, and the swap engine's ``row_waiting``, on top of release 1.1's patched copy
    * - bench.patch
-     - run hold_waited with its generated case, the scoreboard's view of the flag over each read's window, the model's ID and STATUS bit 3, and the thirteenth run in design.json
+     - the part hold_waited of run swap_hold with its generated case, the scoreboard's view of the flag over each read's window in every run, and the model's ID and STATUS bit 3; the bench keeps its twelve runs, the most that sign-off allows
    * - faults/hold_waited_not_sticky.patch
      - a deliberate test bug for ``make r21-fault``, never applied to the design: the flag follows its condition instead of holding
    * - change.tcl

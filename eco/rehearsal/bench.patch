@@ -1,21 +1,7 @@
-diff --git a/design.json b/design.json
-index 8b6dca6..dad18b3 100644
---- a/design.json
-+++ b/design.json
-@@ -35,7 +35,7 @@
-     "seconds": 40,
-     "plusargs": ["+test=workload", "+test=errors", "+test=swap_r1", "+test=backpressure", "+test=retrain",
-                  "+test=frames12", "+test=adapt_off", "+test=ring", "+test=reset_line", "+test=reset_ring",
--                 "+test=scan_mode", "+test=swap_hold"]
-+                 "+test=scan_mode", "+test=swap_hold", "+test=hold_waited"]
-   },
-   "spec": "doc/interface.rst",
-   "model": "model/hearnet_model.py",
 diff --git a/model/gen_cases.py b/model/gen_cases.py
-index c586a49..47315da 100644
 --- a/model/gen_cases.py
 +++ b/model/gen_cases.py
-@@ -834,9 +834,36 @@ def case_hold_wrap():
+@@ -834,9 +834,36 @@
      return case
  
  
@@ -54,10 +40,9 @@ index c586a49..47315da 100644
  
  def build(folder, quiet=False, taps=8):
 diff --git a/model/hearnet_model.py b/model/hearnet_model.py
-index cbbd1bc..4028a8d 100644
 --- a/model/hearnet_model.py
 +++ b/model/hearnet_model.py
-@@ -22,11 +22,12 @@ RETRAINS = 0x0028
+@@ -22,11 +22,12 @@
  SNAP_CTRL = 0x0040
  SNAP_DATA = 0x0060
  
@@ -71,7 +56,7 @@ index cbbd1bc..4028a8d 100644
  BLOCK_FRAMES_RESET = 16
  DECIDE_RESET = 0x00C00242
  STEP_RESET = 0x00000061
-@@ -445,8 +446,12 @@ class HearNet:
+@@ -445,8 +446,12 @@
          if address == STEP:
              return self.step_reg, full
          if address == STATUS:
@@ -87,10 +72,9 @@ index cbbd1bc..4028a8d 100644
              return self.samples, full
          if address == INPUT_ERRORS:
 diff --git a/tb/hearnet_tb.sv b/tb/hearnet_tb.sv
-index f207122..2d5fb29 100644
 --- a/tb/hearnet_tb.sv
 +++ b/tb/hearnet_tb.sv
-@@ -32,6 +32,9 @@ module hearnet_tb;
+@@ -32,6 +32,9 @@
    // byte. The rule is measured, not specified, and run swap_hold checks it on every clear.
    localparam int WRITE_CYCLES = 4;
  
@@ -100,7 +84,7 @@ index f207122..2d5fb29 100644
    // Case storage
    localparam int STIM_MAX = 1 << 17;
    localparam int ROWS_MAX = 1 << 16;
-@@ -54,7 +57,7 @@ module hearnet_tb;
+@@ -54,7 +57,7 @@
    localparam bit [15:0] A_SNAP_CTRL = 16'h0040;
    localparam bit [15:0] A_SNAP_DATA = 16'h0060;
  
@@ -109,7 +93,7 @@ index f207122..2d5fb29 100644
    localparam bit [31:0] CTRL_MASK = 32'h0000_0003;
    localparam bit [31:0] DECIDE_RESET = 32'h00C0_0242;
    localparam bit [31:0] STEP_RESET = 32'h0000_0061;
-@@ -166,6 +169,9 @@ module hearnet_tb;
+@@ -166,6 +169,9 @@
    int errors = 0;
    realtime watchdog_at = 2.0e6;
  
@@ -119,7 +103,7 @@ index f207122..2d5fb29 100644
    function automatic void fail(string msg);
      errors++;
      if (errors <= 60)
-@@ -173,6 +179,8 @@ module hearnet_tb;
+@@ -173,6 +179,8 @@
    endfunction
  
    task automatic finish_bench();
@@ -128,7 +112,7 @@ index f207122..2d5fb29 100644
      if (errors == 0)
        $display("BENCH PASS");
      else
-@@ -288,6 +296,8 @@ module hearnet_tb;
+@@ -288,6 +296,8 @@
      longint start_cycle;
      longint last_line;
      longint write_cycle;
@@ -137,7 +121,7 @@ index f207122..2d5fb29 100644
      bit done;
      bit lost;
      bit cut;
-@@ -307,6 +317,8 @@ module hearnet_tb;
+@@ -307,6 +317,8 @@
        start_cycle = -1;
        last_line = -1;
        write_cycle = -1;
@@ -146,7 +130,7 @@ index f207122..2d5fb29 100644
        done = 0;
        lost = 0;
        cut = 0;
-@@ -431,6 +443,14 @@ module hearnet_tb;
+@@ -431,6 +443,14 @@
    } row_record_t;
    row_record_t row_log [$];
  
@@ -161,7 +145,7 @@ index f207122..2d5fb29 100644
    // Second row after a block end, which must follow the first without a gap
    bit chain_armed = 0;
    bit chain_due = 0;
-@@ -667,8 +687,10 @@ module hearnet_tb;
+@@ -667,8 +687,10 @@
          fail($sformatf("ring_out_frame %b on byte %0d of %s", ring_out_frame, byte_index, pkt.text()));
        if ($isunknown(ring_out_data)) fail("ring_out_data unknown inside a packet");
        pkt.out_bytes[byte_index] = ring_out_data;
@@ -172,7 +156,7 @@ index f207122..2d5fb29 100644
          if (pkt.hold_change && pkt.out_bytes[2] != ST_DONE && pkt.out_bytes[2] != ST_BUSY) swap_hold_undo();
          pkt.done = 1;
          ring_flight.delete(slot);
-@@ -696,6 +718,7 @@ module hearnet_tb;
+@@ -696,6 +718,7 @@
        p.write_cycle = line_cycle + WRITE_CYCLES +
                        longint'($floor(($realtime - line_edge_time + RING_PERIOD) / line_period));
        swap_hold_note(p);
@@ -180,7 +164,7 @@ index f207122..2d5fb29 100644
        @(negedge ring_clock);
        ring_in_frame = 1'b0;
        ring_in_data = rnd() & 8'hFF;
-@@ -766,6 +789,89 @@ module hearnet_tb;
+@@ -766,6 +789,89 @@
        return c > swap_hold_cycle ? swap_hold_after : swap_hold_before;
      endfunction
  
@@ -270,7 +254,7 @@ index f207122..2d5fb29 100644
      // Registers
  
      static function automatic void shadow_reset();
-@@ -889,6 +995,9 @@ module hearnet_tb;
+@@ -889,6 +995,9 @@
        swap_hold_after = 0;
        swap_hold_cycle = -1;
        swap_hold_clear_frame = -1;
@@ -280,7 +264,7 @@ index f207122..2d5fb29 100644
        input_frame = -1;
        row_log.delete();
        seq_count = 0;
-@@ -1083,7 +1192,6 @@ module hearnet_tb;
+@@ -1083,7 +1192,6 @@
          fail($sformatf("OVERRUNS %0d, expected %0d", value, ovr_count));
        reg_read(A_STATUS, value);
        if (value[1:0] != {locked_model, 1'b1}) fail($sformatf("STATUS %08x, expected locked %0d and ready", value, locked_model));
@@ -288,11 +272,19 @@ index f207122..2d5fb29 100644
        if (!in_row && !offer_prev && !maybe_open() && line_cycle - last_decision_cycle > 24 &&
            value[2] != live_marks_exist(line_cycle))
          fail($sformatf("STATUS swap busy %0d with %s", value[2], value[2] ? "nothing waiting" : "marks waiting"));
-@@ -3343,6 +3451,201 @@ module hearnet_tb;
+@@ -3143,6 +3251,7 @@
+       hold_line_reset(frame_buffered);
+       hold_again();
+       hold_wrap();
++      test_hold_waited();
+     endtask
+ 
+     // A logged row against its subband, sequence number and the model's row of a frame
+@@ -3343,6 +3452,201 @@
        hold_wrap();
      endtask
  
-+    // Run hold_waited
++    // Part hold_waited of run swap_hold, which plays it after its other parts from a new power-on
 +
 +    // A STATUS read of a step of run hold_waited against the HOLD_WAITED that the step needs, and
 +    // against swap busy unless busy is -1. The bench's own account must allow that value alone, or
@@ -490,7 +482,7 @@ index f207122..2d5fb29 100644
    endclass
  
    // ---------------------------------------------------------------------------
-@@ -3396,6 +3699,7 @@ module hearnet_tb;
+@@ -3396,6 +3700,7 @@
      forever begin
        @(posedge line_clock);
        Bench::coef_watch(line_cycle);
@@ -498,7 +490,7 @@ index f207122..2d5fb29 100644
      end
    end
  
-@@ -3428,6 +3732,7 @@ module hearnet_tb;
+@@ -3428,6 +3733,7 @@
        "swap_hold": Bench::test_swap_hold();
        "hold_again": Bench::test_hold_again();
        "hold_wrap": Bench::test_hold_wrap();
@@ -507,19 +499,18 @@ index f207122..2d5fb29 100644
      endcase
      finish_bench();
 diff --git a/tests/cases/FORMAT.rst b/tests/cases/FORMAT.rst
-index c68a576..60d4480 100644
 --- a/tests/cases/FORMAT.rst
 +++ b/tests/cases/FORMAT.rst
-@@ -73,6 +73,8 @@ Cases
+@@ -73,6 +73,8 @@
       - SWAP_BLOCKS 1 and BLOCK_FRAMES 4 over seven blocks: subband 20 marked at four block ends in a row and subband 45 at the last three, both lost at the next, for the part of run swap_hold that marks a subband again while its row is held
     * - hold_wrap
       - SWAP_BLOCKS 1 and BLOCK_FRAMES 4 over 259 blocks: subband 40 marked alone at the first block end, then subbands 8, 24 and 40 at every block end, so the sequence number wraps; the reference is zero from block 2, so the taps stop in frame 15 and block 4 loops 255 times
 +   * - hold_waited
-+     - SWAP_BLOCKS 1 and BLOCK_FRAMES 4 over 14 blocks: four subbands marked at the end of block 1, one alone at block 3, two at block 5 that both lose at block 6, then three at block 8, five at block 10 and two at block 12, every marked subband losing the block after, for run hold_waited; it reads ID and CTRL at the end
++     - SWAP_BLOCKS 1 and BLOCK_FRAMES 4 over 14 blocks: four subbands marked at the end of block 1, one alone at block 3, two at block 5 that both lose at block 6, then three at block 8, five at block 10 and two at block 12, every marked subband losing the block after, for the part hold_waited of run swap_hold; it reads ID and CTRL at the end
     * - sat_energy, sat_errors, sat_rows, sat_retrains
       - the block energies at their clamp, and INPUT_ERRORS, ROWS_SENT and RETRAINS driven past 0xFFFF, for run saturate; the last three loop, as does hold_wrap
     * - taps4/
-@@ -89,7 +91,7 @@ Fixed seeds make the output the same on every run.
+@@ -89,7 +91,7 @@
  
  The model does not see coef_ready, so rows.hex lists a marked subband's row after every one of its accepted samples from the mark on.
  The list stops before the decision that cancels the mark, or when the window runs out, and a new mark of the subband starts it again.
@@ -529,10 +520,9 @@ index c68a576..60d4480 100644
  A marks.hex record is written for every block in which at least one block-end sample was accepted.
  The cancel field has a bit for every loss or retrain decision, whether or not the subband was marked at that time, and a retrain also sets its cancel bit.
 diff --git a/tests/test_model.py b/tests/test_model.py
-index 14cae06..8e0ffab 100644
 --- a/tests/test_model.py
 +++ b/tests/test_model.py
-@@ -462,7 +462,7 @@ def test_counters_hold():
+@@ -462,7 +462,7 @@
  
  def test_reset_values():
      model = hn.HearNet()
@@ -541,7 +531,7 @@ index 14cae06..8e0ffab 100644
      assert model.read(hn.CTRL)[0] == 1
      assert model.read(hn.DECIDE)[0] == 0x00C00242
      assert model.read(hn.STEP)[0] == 0x61
-@@ -483,6 +483,19 @@ def test_swap_hold_reads_back_and_leaves_adaptation():
+@@ -483,6 +483,19 @@
      assert held.read(hn.CTRL)[0] == 1
  
  
@@ -561,7 +551,7 @@ index 14cae06..8e0ffab 100644
  # Marks and snapshots
  
  def test_mark_sequence_and_rows():
-@@ -526,10 +539,11 @@ FOLDERS = [CASES, os.path.join(CASES, "taps4")]
+@@ -526,10 +539,11 @@
  WIDTHS = {"config.hex": 12, "stim.hex": 26, "midwrites.hex": 16, "verdict.hex": 8, "rows.hex": 80,
            "marks.hex": 64, "summary.hex": 8, "stats.hex": 72, "loop.hex": 20, "reads.hex": 28}
  CASE_NAMES = ["workload", "errors", "swap_r1", "backpressure", "retrain", "frames12", "adapt_off", "snapshot",
