@@ -249,3 +249,75 @@ The plan's arithmetic was corrected where the finding showed an error (B1, B14).
      - low
      - they are project targets, judged by the clock report and the hold table on B's database, and the specification's limits stay the bars
      - the clock report and the hold table on layout run 50 (``make b-checks``), which fail B's targets while sign-off run 8 gave SIGNOFF PASS
+
+Release 2.1: spare cells
+------------------------
+
+The plan's section on spare cells was reviewed before release 2.1 was signed off, from that section, the clock and scan sections it leans on and the interface document, by reviewers who had no part in it.
+They hunted failures at the spares' use, each a concrete failing case.
+The last column names the run that answers each case, or says that none does.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Item
+     - Failing case
+     - Severity
+     - Change
+     - Answered by
+   * - F1
+     - a fix in the ring node that needs state finds no spare flop on clk_ring, and a clock-corner spare on clk_line would need a crossing, a tree leaf with room and a lockup latch
+     - high
+     - two spare flops beside the ring node on the ring tree's root and the ring reset, in the ring part of chain 0
+     - layout run 64, release 2.1 (``make spares-check`` traces both to the ring's clock mux and reset); no ring fix was rehearsed
+   * - F2
+     - a fix the size of release 1.1's (130 cells) finds only some 40 to 80 spares within reach of the swap engine, since the clusters follow register density
+     - high
+     - the plan states the size the spares serve, a register and about ten gates
+     - not answered by a run: no fix of that size was rehearsed, and the clusters were not made denser beside the control units
+   * - F3
+     - without a defined flow, a repair, hold, decap, placement or fill step after the edits changes the base layers
+     - medium
+     - the metal-only stage only moves pins and routes, and fails if any cell was added, removed, resized or moved
+     - the rehearsal's layout stage, which compares every cell's master, place and orientation and found none changed (runs/release_2_1.rst); its sign-off with [frozen] base_layers was not run
+   * - F4
+     - the rehearsal's "row waiting" term comes from the swap engine at the east edge and the flag sits in the register file in the southwest, so one net runs about 2.5 mm from a spare gate of drive 1
+     - high
+     - the rehearsal's mapping and its timing on sign-off's extraction
+     - the rehearsal (runs/release_2_1.rst): five spare buffers as repeaters, and at least 0.90 ns of setup into the flag at our own extraction; not judged at sign-off's
+   * - F5
+     - a fix into an SRAM input behind the channel's delay cell loses the SRAM's hold, and one in front of it has about 0.7 ns of setup room
+     - medium
+     - the plan asks a fix into an SRAM input to enter ahead of the delay cell
+     - not answered by a run
+   * - F6
+     - a spare flop is clocked with the ungated registers, and an early gated register driving it through one gate can miss hold at the fast corner
+     - medium
+     - none beyond the delay cell in every second cluster
+     - the rehearsal's own timing, at least 0.45 ns of hold into the flag at our extraction, not at sign-off's; the general case is not answered
+   * - F7
+     - the spare check followed clock gates, so a spare flop behind one passed, and it did not see a scan input without a driver
+     - medium
+     - the check stops at a clock gate and asks for a driver on the scan input; a check that no cell input of the design is left undriven was not added
+     - ``make spares-check-bad`` and layout run 64
+   * - F8
+     - antenna repair would insert diodes, which a metal-only change cannot
+     - medium
+     - the metal-only stage runs no antenna repair
+     - the rehearsal's route found no antenna violation; sign-off's antenna check did not run on it
+   * - F9
+     - unused spare flops are registers that the equivalence check cannot match, a used one carries a spare's name, and a register with reset value 1 has no spare
+     - low
+     - the plan gives the inverter pair for a reset value of 1
+     - sign-off's equivalence checks on release 2.1 (layout runs 61 and 64) passed with the unused spares; the rehearsal's did not run
+   * - F10
+     - 169 spare flops clocked every cycle, with their clock wire, cost power that no record states
+     - low
+     - release 2.1's record sets its power beside release 2.0's
+     - sign-off of layout run 64: 212.187 mW against release 2.0's 208.895 mW (runs/release_2_1.rst)
+   * - F11
+     - a tap on a net that already has eight loads breaks the fanout limit, and a new crossing needs two flops side by side where a cluster has one
+     - low
+     - none
+     - not answered by a run

@@ -387,6 +387,23 @@ The pins move with the floorplan, so a chip that takes B needs its LEF, not rele
      - 1.827%
      - 1.783%
 
+Release 2.1
+-----------
+
+Release 2.1 is Hear-Net B with spare cells in its base, for fixes after the masks are made.
+Its function, registers, outline, pins and pin order are release 2.0's, and a chip that takes release 2.0 takes release 2.1 with nothing changed at its boundary.
+Its LEF abstract differs from release 2.0's only in the pins' antenna figures, which follow the routing (every other line is the same), and its timing views change with the clock tree.
+
+How a late fix is made
+~~~~~~~~~~~~~~~~~~~~~~
+
+The block carries about 1,357 spare cells in 169 clusters over the standard-cell area, tied low and with open outputs, and two spare flops beside the ring node (doc/plan.rst, Spare cells).
+A fix found after the masks are made is written as gates against the nets of the routed database, mapped onto the nearest spares, and routed in the metal and via layers alone, with every cell where it was (eco/rehearsal/README.rst).
+The chip then needs new masks for Metal1 to TopMetal2 and their vias, and new views of the block.
+Such a change was rehearsed on release 2.1 (runs/release_2_1.rst); it belongs to no release.
+
+Release 2.1 is not signed off yet (two ends miss hold at the fast corner by 0.014 ns), so its views in build/b21/views, built from layout run 64 with that sign-off run's parasitics, are not a hand-off.
+
 Metal density
 -------------
 

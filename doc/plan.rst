@@ -797,3 +797,99 @@ Layout run 55 (runs/b_clock_balance.rst) adds a balance after the tree builder: 
 B's route stage repairs hold with 0.05 ns in hand, since the hold ECO pads every end under 0.05 ns at sign-off's extraction after it.
 Layout run 57, release 2.0, adds the trunk's double width and spacing to every clk_line net above the last buffers before the registers and SRAMs.
 Routed, run 57 gives 2.858 ns of insertion, 0.523 ns of skew with the SRAMs and hold cells of 1.783% at our own extraction (release 2.0's release run), and 2.932 ns and 0.562 ns at sign-off's own extraction (release 2.0's second release run, runs/release_2_0_close.rst), within the specification's limits and still outside the plan's 2.85 ns, 0.50 ns and 1.5%, which signoff/pending lists as missed.
+
+Spare cells (release 2.1)
+-------------------------
+
+Release 2.1 is Hear-Net B with spare cells in its base, so that a fix found after the masks are made costs only the metal and via masks.
+It keeps release 2.0's function, netlist, floorplan and scripts, and builds into build/b21 with ``B_SPARES=1`` (``make b21-final``).
+
+Mix
+~~~
+
+The mix follows what release 1.1's change needed.
+Its copied cones held 129 cells and one scan flop with reset: 24 inverters, 21 buffers, 16 a22oi, 9 nand2, 9 and2, 8 nor2b, 7 nor2, 6 nand4, 6 a21oi, 5 and3, 4 a221oi, 3 nor4, 3 and4, 2 or2, 2 nor3, and one each of o21ai, nand3 and a21o.
+Most fixes add state, so every cluster holds a scan flop with reset (sg13g2_sdfrbpq_1).
+The wide gates of that list can be built from two-input gates at the cost of a level, which a register path at 6.51 ns can spare, so the mix keeps the inverter, the two-input families and the a22oi that the read multiplexers are made of.
+A buffer and a delay cell serve a fix that needs drive or hold on a path through a spare.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cell
+     - In every cluster
+     - In every second cluster
+   * - sg13g2_sdfrbpq_1
+     - 1
+     -
+   * - sg13g2_inv_1
+     - 1
+     - 1
+   * - sg13g2_nand2_1, sg13g2_nor2_1, sg13g2_a22oi_1
+     - 1 each
+     -
+   * - sg13g2_a21oi_1, sg13g2_nor2b_1, sg13g2_and2_1, sg13g2_buf_2, sg13g2_dlygate4sd3_1
+     -
+     - 1 each
+
+The settings are ``SPARE_CELLS``, ``SPARE_PITCH``, ``SPARE_REACH`` and ``SPARE_TIE_LOADS`` in ``flow/settings_b.mk``.
+With about 8 cells a cluster, the spares come to about 2% of the 64,930 synthesized cells, above the 1% that a chip team expects, because the reach below sets the number of clusters and not the number of cells.
+
+Clusters
+~~~~~~~~
+
+Every register must lie within 150 um of a cluster that holds a spare flop, counted as a wire runs, in x plus y.
+``flow/spares.tcl`` runs inside the placement stage after the first global placement.
+It lays a grid turned by 45 degrees over the registers, 250 um along x plus y, and puts a cluster at the centroid of the registers in each square.
+Registers still further than 120 um from a cluster then get clusters of their own, since legalisation and repair still move registers after this step.
+Each cell goes on the free site nearest its cluster's centre.
+A cluster that falls into a channel or into the clock corner joins that region's group, because the SRAM interface registers of the history column stand over 150 um from any row outside their channel.
+The stage fails if any register is left beyond the reach, and ``make spares-check`` measures the reach again on the routed database.
+
+Ties, outputs and the steps that follow
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every gate input and each flop's D input is tied low by a sg13g2_tielo of its own cluster, at most eight inputs to a tie cell, and every gate output is left open.
+A metal-only fix moves an input from its tie to the logic, and a tie cell whose inputs have all moved stays in place with nothing on it.
+Spares and their ties are placed FIRM, so that no legalisation, repair or hold step of the later stages moves them, and the gates and ties are also kept from repair as don't-touch cells.
+The decap step fills only free sites, and B's hold ECO only replaces decap and fill cells, so neither touches a spare.
+The spare flops are not don't-touch cells, because the scan stitch and the tree builder still have to connect them.
+A fix that uses a spare gate first takes its don't-touch mark off.
+
+Clock, reset and scan of the spare flops
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A spare flop's clock pin is on clk_line's root net, behind the clock mux and no clock gate, before the tree is built, so the tree builder balances it with the other ungated registers.
+A fix can then use it as a register that loads every cycle, and the fix's own logic makes any enable.
+Its reset pin is on the line reset tree, which is built after the spares are placed, so a used spare flop resets with the register file.
+The ring node's registers run on clk_ring, so two more spare flops stand beside them in the clock corner, on the ring tree's root and the ring reset, with a tie of their own (``SPARE_RING_FLOPS``).
+A spare flop has no set, so a fix that needs a register with reset value 1 puts an inverter on each side of it.
+
+The spare flops join the scan chains, which are stitched by location after them, and their scan enable is on the scan enable tree.
+That adds one flop in about 58 to the chains, and they stay balanced within one flop.
+In capture the spare flop loads its tied-low D, so its scan path is tested and the rest of its cell is not.
+The spare gates, with tied inputs and open outputs, add faults that no pattern can test, which lowers a stuck-at figure taken over all cells and leaves that of the design's own logic as it was.
+A used spare flop keeps its place in the chain: only its D input moves, and its Q gains the fix's loads beside the next flop's scan input.
+
+Using the spares
+~~~~~~~~~~~~~~~~
+
+A metal-only change is an ECO on the routed database that moves pins between nets and nothing else (``flow/eco_metal.tcl``).
+Its edits come as for release 1.1's ECO, from the changed netlist compared with the routed one, and ``flow/eco_spares.py`` maps every new cell onto the nearest free spare of its function, a drive strength that the mix lacks taking the spare of the same function.
+The stage then takes the don't-touch mark off the spares it uses, routes every net that gained or lost a pin, and fails if any cell was added, removed, resized or moved.
+It runs no repair, placement, decap or fill step, and no antenna repair, which would add diodes.
+A new register takes a spare flop as it stands, on its clock, reset and chain place.
+A fix into an SRAM input must enter ahead of the delay cell in front of the macro pin, which keeps the SRAM's hold, since the mix has one delay cell for every second cluster.
+In release 2.1 (layout runs 61 to 64, which share one placement), 28 spares stand within 150 um of the register file's centre and 81 within 300 um, and 17 and 68 around the swap engine's, so the spares serve a fix of a register and about ten gates near one unit. A fix the size of release 1.1's, 130 cells, would draw them from further than 300 um.
+
+Decap and clock cost
+~~~~~~~~~~~~~~~~~~~~
+
+The spares and their ties take rows that release 2.0 gave to decap cells.
+Before detailed routing, layout run 64 placed 85,992 decap cells of 2.872 nF, against release 2.0's 87,582 cells of 2.927 nF in run 57, 2% less.
+The tree builder gives each lone spare flop a branch of its own, so release 2.1's builder made 780 clock buffers and 409,790 um of clock wire where release 2.0's made 727 and 346,319 um.
+The tree's latency is set by the whole placement, which the spares shift, and it came out later or earlier from run to run: in layout run 58, with clusters placed for 90% of the reach, the latest register stood 0.094 ns later than release 2.0's after the builder, and in runs 61 to 64 0.082 ns earlier (2.725 against 2.807 ns).
+That placement left the statistics column's SRAMs 0.19 ns under the balance floor, out of reach of their leaf sizes, and 0.718 ns of skew with the SRAMs at sign-off's extraction in run 61, so release 2.1's clock stage puts clock buffers in front of such an SRAM's leaf, one at a time, until its pin is within 0.05 ns of the floor (in run 64, twelve buffers over eight SRAMs: two each for coef2, coef3, stat2 and stat3, one each for resid0, resid1, stat0 and stat1).
+Its ring tree also stopped just inside its 0.3 ns match after the 0.6 ns delay cells, and came to 0.342 ns routed, so smaller delay cells then bring it within 0.15 ns of the line tree.
+Hanging the spare flops on the nearest leaf of an ungated branch after the builder was tried and dropped in run 59: the nearest leaf that arrives near the mean stood up to 1,966 um from a spare flop, because most registers sit behind clock gates.
+A subtree of their own under one buffer, tried on the clock stage alone, needed about as much clock wire (400 mm against 406 mm) and more hold cells (1.8% of the standard-cell area at that stage against 1.4% with the builder's branches).

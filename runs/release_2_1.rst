@@ -1,0 +1,164 @@
+Release 2.1: spare cells, and a metal-only change rehearsed on them
+===================================================================
+
+Release 2.1 is Hear-Net B, release 2.0, with spare cells in its base (doc/plan.rst, Spare cells).
+It is built by B's scripts and stages into build/b21 with ``B_SPARES=1``, and spares are placed inside the placement stage after the first global placement (flow/spares.tcl).
+Everything else is release 2.0's: the netlist of release 1.1's patched RTL (64,930 cells), the floorplan, the clock recipe, the route stage and the hold ECO.
+All runs below used 8 layout threads, with main's scripts of the day.
+
+Layout runs
+-----------
+
+Seven layout runs followed release 2.0's run 57.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Change
+     - What it showed
+   * - 58
+     - clusters placed for 90% of the 150 um reach: 135 clusters, 1,083 spares
+     - the tree builder gave each lone spare flop a branch of its own, 950 clock buffers and 431,720 um of clock wire against release 2.0's 727 and 346,319 um, and its latency grew from 2,312 to 2,720 ps to 2,276 to 2,804 ps; the latest register at the balance step was 0.094 ns later (2.901 against 2.807 ns); the routed database needed hold cells of 2.8%, and one register stood 150.8 um from its nearest spare flop
+   * - 59
+     - clusters placed for 80% of the reach (169 clusters, 1,355 spares); spare flops taken off the root while the builder ran, then hung on the nearest ungated leaf within 0.1 ns of the mean
+     - the nearest such leaf stood up to 1,966 um from a spare flop, since most registers sit behind clock gates, and the latest register came to 3.52 ns; stopped in the clock stage
+   * - 60
+     - as 59, with the spare flops on the root through the builder again
+     - the clock stage matched release 2.0's (784 clock buffers, 405,920 um of clock wire, latest register 2.810 ns at the balance step, 2.938 ns at the stage's end); after detailed routing 230 ends stood under the route stage's hold margin of 0.05 ns, most of them still positive, and the routed repair, which may not use delay cells, padded them with 1,231 sg13g2_buf_4, for 2.5% of hold cells; stopped before the hold ECO
+   * - 61
+     - two spare flops for the ring side (design review F1), and no hold margin at the route stage, leaving the margin to the hold ECO at sign-off's extraction
+     - hold cells 1.627% and clk_line insertion 2.830 ns, under B's target, but the statistics column's SRAMs came 0.19 ns under the balance floor (stat2 and stat3 at 2.08 ns at the clock stage), and the ring tree stopped just inside its 0.3 ns match; signed off (below), and missed two of the specification's bars
+   * - 62
+     - a sg13g2_buf_2 in front of each SRAM clock pin more than 0.15 ns under the floor, and smaller delay cells that bring the ring tree within 0.15 ns of the line tree
+     - the ring tree came within 0.075 ns, but the buffer made stat2 and stat3 0.96 ns later, to 3.04 ns, over the insertion bar; stopped in the route stage
+   * - 63
+     - a sg13g2_buf_16 in place of the sg13g2_buf_2
+     - four SRAMs were buffered and the SRAMs' mean rose by 0.17 ns, and hold cells at the SRAM inputs grew from 1.30% to 1.90% of the standard-cell area; stopped in the route stage
+   * - 64, release 2.1
+     - in place of a buffer at the SRAM pin, clock buffers in front of the SRAM's leaf, one at a time, until the pin is within 0.05 ns of the floor
+     - twelve buffers over eight SRAMs, and the ring tree within 0.15 ns; at our own extraction 2.794 ns of insertion, 0.550 ns of skew with the SRAMs and 0.078 ns of ring match; hold cells 1.66% before the hold ECO, which added 107 delay cells; signed off (below)
+
+Sign-off of layout run 61
+-------------------------
+
+``make b21-signoff`` on layout run 61 ran the whole sign-off of signoff/hearnet_b21.toml (3,232 s with 4 jobs) and then the project's checks.
+Every check of the sign-off command passed but one: runs/signoff.csv had no row for the new configuration, which only a run with ``--record`` writes.
+
+.. code-block:: text
+
+   figures: ... wire_length_um=5.8869e+06 power_mw=211.04 period_ns=6.51 setup_slack_ns=0.067224 hold_slack_ns=0.014261 timed_endpoints=44757 ...
+   SIGNOFF FAIL hearnet_b21 (not signed off): 29 passed; failed: record; not applicable: frozen, rebuilt, levels, faults
+
+The project's checks passed the floorplan, outline, scan (8 chains of 1,244 or 1,245 flops), four-state reset, equivalence and electrical margin, and ``make spares-check`` found every spare tied, open and within reach (worst register 139.2 um from a spare flop).
+The clock report failed two of the specification's bars at sign-off's extraction:
+
+.. code-block:: text
+
+   ok   clk_line insertion, func slow: 2.830 ns, limit 3.000 ns
+   MISS clk_line skew with SRAMs, func slow: 0.718 ns, limit 0.600 ns
+   MISS clk_ring mean insertion against clk_line, func slow: 0.342 ns, limit 0.300 ns
+   MISS ring tree mean insertion against line tree, shift slow: 0.348 ns, limit 0.300 ns
+
+The earliest clock pins are stat2's and stat3's SRAMs (2.112 and 2.114 ns) and the latest registers are u_shadow.taps_2, behind its clock gate's buffer tree (2.830 ns).
+Hold cells came to 1.627% (hold table), within the specification's 2% and over B's target of 1.5%.
+Runs 62 to 64 answer the two misses.
+
+Release 2.0 unchanged
+---------------------
+
+The B stages now read the spare, clock and route settings of release 2.1 only where ``B_SPARES=1`` sets them.
+In the main build, release 2.0's placement and clock stages ran again after these changes (their scripts' checksums changed), wrote byte for byte the same databases, and so left the later stages alone: B's ECO DEF and GDS kept their hashes 9e56a360 and d26b1092, those of release 2.0's release run.
+Release 1.0's placement ran again after the change to the placement script, with the same result, and its DEF (b96170b4) and release 1.1's ECO DEF and GDS (69c507df, 60219eb4) kept theirs.
+
+Sign-off of layout run 64
+-------------------------
+
+``make b21-signoff SIGNOFF_FLAGS=--record`` on layout run 64 ran the whole sign-off (3,317 s with 4 jobs), then the project's checks and the views' summary.
+
+.. code-block:: text
+
+   FAIL  slack        40 of 42 items passed, 874 s
+           fail hold/func/fast_1p32V_m40C: -0.014161 ns (at least 0), u_stats.s9_hist_shadow[18]$_DFF_P_/Q to u_stats.row_write[239]$_SDFF_PP0_/D; 2 of 21081 endpoints miss, by 0.01778 ns in all
+           fail hold/shift/fast_1p32V_m40C: -0.014169 ns (at least 0), ...
+   figures: ... cell_area_um2=1.4296e+06 wire_length_um=5.9058e+06 power_mw=212.19 period_ns=6.51 setup_slack_ns=0.10808 hold_slack_ns=-0.014169 ...
+   SIGNOFF FAIL hearnet_b21 (not signed off): 28 passed; failed: slack; not applicable: frozen, rebuilt, levels, faults, record
+
+Every other check passed: DRC, LVS, antennas, the grid and IR drop, equivalence and the RTL check, crossings, electrical limits, the bench, gate-level simulation, coverage and mutants.
+The equivalence checks prove the netlist with its 1,357 unused spares equal to the RTL (design review F9).
+The two ends missing hold are ones that B's hold ECO left above its 0.05 ns margin at its own extraction, which takes a tenth of sign-off's via resistance; they need a hold fix on the routed database timed with sign-off's parasitics.
+The row that the run wrote into runs/signoff.csv was not committed, since the run failed.
+
+The project's checks on run 64, at sign-off's extraction:
+
+.. code-block:: text
+
+   ok   clk_line insertion, func slow: 2.843 ns, limit 3.000 ns
+   ok   clk_line skew with SRAMs, func slow: 0.507 ns, limit 0.600 ns
+   ok   clk_ring mean insertion against clk_line, func slow: 0.129 ns, limit 0.300 ns
+   ok   ring tree mean insertion against line tree, shift slow: 0.122 ns, limit 0.300 ns
+   ok   target hearnet_b21 clk_line insertion, func slow: 2.843 ns, target 2.85 ns
+   LISTED MISS target hearnet_b21 clk_line skew with SRAMs, func slow: 0.507 ns, target 0.50 ns, ...
+   LISTED MISS target hearnet_b21 hold-only cells of the standard-cell area: 1.783 %, target 1.50 %, ...
+   PASS outline, scan-check (8 chains of 1,244 or 1,245 flops), xcheck, equiv, electrical-margin, views-check (15 of 15)
+
+The listed misses stand in signoff/pending with their causes; the floorplan check passed on the placement, and ``make spares-check`` on the routed database (worst register 139.2 um from a spare flop).
+The LEF abstract of run 64 differs from release 2.0's only in the pins' antenna figures.
+
+.. image:: img/b21_route_run64.png
+   :width: 480
+
+.. image:: img/b21_spares_run64.png
+   :width: 480
+
+Not run: ``make release`` on release 2.1, ``make density`` and the power table on it, and a sign-off of the rehearsal on run 64's database.
+
+Metal-only rehearsal
+--------------------
+
+The rehearsal adds STATUS bit 3 (HOLD_WAITED) and ID 0x484E0003 on release 2.1's routed database (eco/rehearsal/README.rst).
+Release 1.1's edit finder, given the resynthesized rehearsal, reported one pin that differs and would have copied 109 cells: its random simulation never selects the STATUS address, so the flag's read path went unseen.
+The change was therefore written by hand as 12 gates and a register against the database's nets, each net found by evaluating its cone over the registers that feed it (for example ``_014773_``, true at address 0x0014 alone of 65,536).
+``flow/eco_spares.py`` put each on the nearest free spare of its function and buffered the one long net, from the swap engine in the northeast to the register file in the southwest, with five spare buffers:
+
+.. code-block:: text
+
+   eco spares: 13 cells on spares, farthest 117.0 um from its place, mean 55.7 um, and 5 spare buffers as repeaters
+   eco: 18 spares used, 44 nets routed again, 0 empty nets dropped
+
+.. list-table::
+   :header-rows: 1
+
+   * - Logic
+     - Spares (cluster)
+     - From its place (um)
+   * - row waiting, beside the swap engine: two inverters, a nor2, an inverter and an a22oi
+     - inv 109, inv 166, nor2 109, inv 132, a22oi 132
+     - 41.6, 117.0, 67.0, 77.2, 38.1
+   * - the flag's next state and the flag
+     - a21oi 22, nor2b 8, scan flop 164
+     - 62.6, 62.6, 30.3
+   * - STATUS bit 3: nand2, inverter, nand2
+     - nand2 8, inv 16, nand2 16
+     - 36.9, 50.0, 60.0
+   * - ID bit 0: nor2 and inverter
+     - nor2 6, inv 6
+     - 61.6, 19.7
+   * - repeaters on the row-waiting net
+     - buf_2 of clusters 130, 74, 60, 50, 150
+     - 140.8, 140.5, 83.3, 58.8, 46.7 from points evenly spaced on the way
+
+The spare flop kept its clock leaf, line reset and chain place.
+On layout run 64's database the stage's own timing, on the nominal extraction, kept at least 0.90 ns of setup and 0.45 ns of hold into the flag's D input over the paths it reports, with the whole design at +0.21 ns of setup and +0.05 ns of hold.
+The route found no antenna violation, so no jump or diode, and the detailed router ended with no violation.
+
+.. image:: img/r21_rehearsal.png
+   :width: 480
+
+The rehearsal's bench keeps the sign-off command's limit of twelve runs: the flag's own case is the last part of run swap_hold.
+On the rehearsal's patched copy all twelve runs pass, and the model's tests (135) pass.
+With the planted fault (eco/rehearsal/faults/hold_waited_not_sticky.patch) run swap_hold fails in that part and the other eleven pass (``make r21-fault``):
+
+.. code-block:: text
+
+   FAIL  test=swap_hold   ... ERROR ... hold_waited: after the losses of block 6 dropped the waiting rows: HOLD_WAITED 0, expected 1
