@@ -5,7 +5,8 @@ include flow/settings_b.mk
 
 B_DIR ?= build/b
 B_FLOW ?= $(B_DIR)/flow
-B_ECO_FLOW ?= $(B_DIR)/eco_flow
+B_HOLD_FLOW := $(B_DIR)/eco_flow
+B_ECO_FLOW ?= $(if $(B_TOUCHUP),$(B_DIR)/touchup_flow,$(B_HOLD_FLOW))
 B_NETLIST := $(ECO_NETLIST)
 
 .PHONY: b-floorplan b-scan b-pdn b-place b-grt b-cts b-route b-gds b-eco b-final b-flow b-pictures \
@@ -19,7 +20,7 @@ b-grt: $(B_FLOW)/5_grt.odb
 b-cts: $(B_FLOW)/6_cts.odb
 b-route: $(B_FLOW)/7_route.odb
 b-gds: $(B_FLOW)/hearnet.gds
-b-eco: $(B_ECO_FLOW)/7_route.odb
+b-eco: $(B_HOLD_FLOW)/7_route.odb
 b-final: $(B_ECO_FLOW)/hearnet.gds
 b-flow: b-final
 
@@ -94,30 +95,83 @@ $(B_FLOW)/hearnet.gds: $(B_FLOW)/7_route.odb flow/gds.py
 	@tail -1 $(B_FLOW)/gds.log
 
 # Hold ECO
-# The routed database is timed at sign-off's extraction in a folder of its own, where the checks
+# The routed database is timed at the layout tool's extraction with sign-off's corner factors for
+# capacitance, in a folder of its own, where the checks
 # find it as they find a route stage, and the chain report and plan go with it. The checks run
 # with FLOW_OUT set to that folder, where the flow's own rules stand instead of these.
-ifneq ($(FLOW_OUT),$(B_ECO_FLOW))
-$(B_ECO_FLOW)/7_route.sum: $(B_FLOW)/7_route.odb FORCE
+ifneq ($(FLOW_OUT),$(B_HOLD_FLOW))
+$(B_HOLD_FLOW)/7_route.sum: $(B_FLOW)/7_route.odb FORCE
 	$(call stamp,$(B_FLOW)/7_route.odb $(B_FLOW)/7_route_hold_cells.tsv $(B_FLOW)/scan_chains.txt \
 		flow/eco_b.tcl flow/regions.tcl flow/tree.tcl flow/hold.tcl flow/views_spef.py $(LAYOUT_COMMON) \
 		$(SDC_FUNC) $(SDC_SHIFT),$(B_ECO_SETTINGS) VIEWS_CAP_slow VIEWS_CAP_fast)
 
-$(B_ECO_FLOW)/7_route.odb: $(B_ECO_FLOW)/7_route.sum
+$(B_HOLD_FLOW)/7_route.odb: $(B_HOLD_FLOW)/7_route.sum
 	@echo "layout stage ECO of B"
-	@cp $(B_FLOW)/floorplan.json $(B_FLOW)/floorplan_geometry.tcl $(B_FLOW)/scan_chains.txt $(B_ECO_FLOW)/
-	@FLOW_OUT=$(B_ECO_FLOW) NETLIST=$(B_NETLIST) B_ECO_START=$(B_FLOW)/7_route.odb \
+	@cp $(B_FLOW)/floorplan.json $(B_FLOW)/floorplan_geometry.tcl $(B_FLOW)/scan_chains.txt $(B_HOLD_FLOW)/
+	@FLOW_OUT=$(B_HOLD_FLOW) NETLIST=$(B_NETLIST) B_ECO_START=$(B_FLOW)/7_route.odb \
 		B_ECO_HOLD_LIST=$(B_FLOW)/7_route_hold_cells.tsv B_ECO_CAP_SLOW=$(VIEWS_CAP_slow) \
-		B_ECO_CAP_FAST=$(VIEWS_CAP_fast) $(LAYOUT_RUN) flow/eco_b.tcl > $(B_ECO_FLOW)/7_route.log 2>&1 \
+		B_ECO_CAP_FAST=$(VIEWS_CAP_fast) $(LAYOUT_RUN) flow/eco_b.tcl > $(B_HOLD_FLOW)/7_route.log 2>&1 \
+		|| { tail -40 $(B_HOLD_FLOW)/7_route.log; rm -f $@; exit 1; }
+	@grep "^eco: " $(B_HOLD_FLOW)/7_route.log
+
+$(B_HOLD_FLOW)/hearnet.gds: $(B_HOLD_FLOW)/7_route.odb flow/gds.py
+	@echo "gds of B's ECO"
+	@$(GDS_RUN) -r flow/gds.py -rd design=$(B_HOLD_FLOW)/7_route.def -rd out=$@ -rd platform=$(PLATFORM_DIR) \
+		-rd lefs="$(TECH_LEF) $(CELL_LEF) $(MACRO_LEFS)" -rd gds="$(GDS_FILES)" > $(B_HOLD_FLOW)/gds.log 2>&1 \
+		|| { tail -20 $(B_HOLD_FLOW)/gds.log; rm -f $@; exit 1; }
+	@tail -1 $(B_HOLD_FLOW)/gds.log
+endif
+
+
+# Hold touch-up at sign-off's own extraction (B_TOUCHUP set)
+# The hold ECO above times at the layout tool's extraction of the nominal rules, whose vias are
+# lighter than sign-off's, so an end it leaves a few picoseconds above its margin can miss at
+# sign-off. The touch-up runs sign-off's parasitics check alone on the ECO's database, checks
+# that the run judged that very DEF, and runs the ECO's script once more from that database with
+# sign-off's slow and fast extraction, padding every end under B_TOUCHUP_MARGIN there.
+ifneq ($(B_TOUCHUP),)
+B_EXTRACTION := $(B_DIR)/signoff_extraction
+B_EXTRACTION_SPEF = $(foreach corner,slow fast,$(B_EXTRACTION)/parasitics/$(SIGNOFF_CORNER_$(corner)).spef)
+
+$(B_EXTRACTION).sum: $(B_HOLD_FLOW)/hearnet.gds FORCE
+	$(call stamp,$(B_HOLD_FLOW)/7_route.def $(B_HOLD_FLOW)/hearnet.gds $(B_CONFIG) signoff/hearnet_b.limits.toml)
+
+$(B_EXTRACTION)/report.json: $(B_EXTRACTION).sum
+	@echo "sign-off's extraction of B's ECO"
+	@rm -f $@
+	$(SIGNOFF) run $(B_CONFIG) --only parasitics -j $(SIGNOFF_JOBS) --out $(B_EXTRACTION) -D flow=$(B_HOLD_FLOW) \
+		> $(B_DIR)/signoff_extraction.log 2>&1 || { tail -20 $(B_DIR)/signoff_extraction.log; rm -f $@; exit 1; }
+	@tail -1 $(B_DIR)/signoff_extraction.log
+
+ifneq ($(FLOW_OUT),$(B_ECO_FLOW))
+$(B_ECO_FLOW)/7_route.sum: $(B_HOLD_FLOW)/7_route.odb $(B_EXTRACTION)/report.json FORCE
+	$(call stamp,$(B_HOLD_FLOW)/7_route.odb $(B_HOLD_FLOW)/7_route_hold_cells.tsv $(B_HOLD_FLOW)/scan_chains.txt \
+		$(B_EXTRACTION_SPEF) flow/eco_b.tcl flow/regions.tcl flow/tree.tcl flow/hold.tcl flow/views_spef.py \
+		flow/signoff_spef.py flow/signoff_extraction.py $(LAYOUT_COMMON) $(SDC_FUNC) $(SDC_SHIFT),$(B_ECO_SETTINGS) \
+		B_TOUCHUP_MARGIN B_TOUCHUP_CELL VIEWS_CAP_slow VIEWS_CAP_fast)
+
+$(B_ECO_FLOW)/7_route.odb: $(B_ECO_FLOW)/7_route.sum
+	@echo "layout stage hold touch-up of B"
+	@python3 flow/signoff_extraction.py --run $(B_EXTRACTION) --def $(B_HOLD_FLOW)/7_route.def --spef $(B_EXTRACTION_SPEF)
+	@mkdir -p $(B_ECO_FLOW)/signoff
+	@$(foreach corner,slow fast,python3 flow/signoff_spef.py $(B_EXTRACTION)/parasitics/$(SIGNOFF_CORNER_$(corner)).spef \
+		$(B_ECO_FLOW)/signoff/$(corner).spef --note "sign-off's extraction of $(B_HOLD_FLOW)/7_route.def at $(SIGNOFF_CORNER_$(corner))" &&) true
+	@cp $(B_HOLD_FLOW)/floorplan.json $(B_HOLD_FLOW)/floorplan_geometry.tcl $(B_HOLD_FLOW)/scan_chains.txt $(B_ECO_FLOW)/
+	@FLOW_OUT=$(B_ECO_FLOW) NETLIST=$(B_NETLIST) B_ECO_START=$(B_HOLD_FLOW)/7_route.odb \
+		B_ECO_HOLD_LIST=$(B_HOLD_FLOW)/7_route_hold_cells.tsv B_ECO_SPEF_DIR=$(B_ECO_FLOW)/signoff \
+		B_ECO_HOLD_MARGIN=$(B_TOUCHUP_MARGIN) B_ECO_HOLD_CELL=$(B_TOUCHUP_CELL) B_ECO_CAP_SLOW=$(VIEWS_CAP_slow) B_ECO_CAP_FAST=$(VIEWS_CAP_fast) \
+		$(LAYOUT_RUN) flow/eco_b.tcl > $(B_ECO_FLOW)/7_route.log 2>&1 \
 		|| { tail -40 $(B_ECO_FLOW)/7_route.log; rm -f $@; exit 1; }
+	@rm -rf $(B_ECO_FLOW)/signoff
 	@grep "^eco: " $(B_ECO_FLOW)/7_route.log
 
 $(B_ECO_FLOW)/hearnet.gds: $(B_ECO_FLOW)/7_route.odb flow/gds.py
-	@echo "gds of B's ECO"
+	@echo "gds of B's hold touch-up"
 	@$(GDS_RUN) -r flow/gds.py -rd design=$(B_ECO_FLOW)/7_route.def -rd out=$@ -rd platform=$(PLATFORM_DIR) \
 		-rd lefs="$(TECH_LEF) $(CELL_LEF) $(MACRO_LEFS)" -rd gds="$(GDS_FILES)" > $(B_ECO_FLOW)/gds.log 2>&1 \
 		|| { tail -20 $(B_ECO_FLOW)/gds.log; rm -f $@; exit 1; }
 	@tail -1 $(B_ECO_FLOW)/gds.log
+endif
 endif
 
 b-pictures:

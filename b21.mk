@@ -3,8 +3,8 @@
 
 B21_DIR := build/b21
 B21_SIGNOFF_OUT ?= build/signoff/hearnet_b21
-B21_LAYOUT_RUN := 64
-B21_VARS = B_DIR=$(B21_DIR) B_SPARES=1 B_CONFIG=signoff/hearnet_b21.toml B_SIGNOFF_OUT=$(B21_SIGNOFF_OUT) \
+B21_LAYOUT_RUN := 65
+B21_VARS = B_DIR=$(B21_DIR) B_SPARES=1 B_TOUCHUP=1 B_CONFIG=signoff/hearnet_b21.toml B_SIGNOFF_OUT=$(B21_SIGNOFF_OUT) \
 	B_LAYOUT_RUN=$(B21_LAYOUT_RUN) B_TARGETS_CONFIG=hearnet_b21
 B21_STAGES := floorplan scan pdn place grt cts route gds eco final flow pictures check-floorplan clock-estimate \
 	ir-estimate checks views signoff
@@ -15,8 +15,8 @@ $(addprefix b21-,$(B21_STAGES)):
 	$(MAKE) $(patsubst b21-%,b-%,$@) $(B21_VARS)
 
 # Spares of the routed release 2.1 by type and cluster, their ties, clocks and reach
-spares-check: $(B21_DIR)/eco_flow/hearnet.gds
-	python3 tests/check_spares.py --def $(B21_DIR)/eco_flow/7_route.def --settings flow/settings_b.mk \
+spares-check: $(B21_DIR)/touchup_flow/hearnet.gds
+	python3 tests/check_spares.py --def $(B21_DIR)/touchup_flow/7_route.def --settings flow/settings_b.mk \
 		--lef $(CELL_LEF) | tee $(B21_DIR)/spares.txt
 
 spares-check-bad:
@@ -30,8 +30,8 @@ spares-check-bad:
 	@echo "PASS spares-check-bad: a floating input, a connected output and a far register each fail"
 
 # Picture of the spares and the SRAMs alone
-spares-picture: $(B21_DIR)/eco_flow/hearnet.gds
-	@PICTURE_DEF=$(B21_DIR)/eco_flow/7_route.def PICTURE_PNG=$$PWD/$(B21_DIR)/spares.png PICTURE_WIDTH=700 \
+spares-picture: $(B21_DIR)/touchup_flow/hearnet.gds
+	@PICTURE_DEF=$(B21_DIR)/touchup_flow/7_route.def PICTURE_PNG=$$PWD/$(B21_DIR)/spares.png PICTURE_WIDTH=700 \
 		PICTURE_KEEP='^spare_' $(PICTURE_RUN) flow/spare_picture.tcl > $(B21_DIR)/spares_picture.log 2>&1 \
 		|| { tail -20 $(B21_DIR)/spares_picture.log; exit 1; }
 	@grep "^picture:" $(B21_DIR)/spares_picture.log

@@ -8,7 +8,7 @@ R21_DESIGN := $(R21_DIR)/design.json
 R21_RTL = $(addprefix $(R21_SRC)/,$(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))'))
 R21_SYNTH_DIR := $(R21_DIR)/synth
 R21_NETLIST := $(R21_SYNTH_DIR)/hearnet.v
-R21_BASE := $(B21_DIR)/eco_flow
+R21_BASE := $(B21_DIR)/touchup_flow
 R21_FLOW := $(R21_DIR)/flow
 
 .PHONY: r21 r21-synth r21-edits

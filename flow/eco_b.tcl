@@ -1,4 +1,4 @@
-# Hear-Net B hold ECO on the routed database, timed at sign-off's extraction
+# Hear-Net B hold ECO on the routed database, timed at the corners' extraction that sign-off takes
 
 source flow/common.tcl
 read_db $::env(B_ECO_START)
@@ -18,15 +18,23 @@ set scale [$block getDbUnitsPerMicron]
 # The route stage times hold on the nominal extraction, where the miss at u_stat0's address does
 # not show. Here each corner is timed as sign-off does, with the nominal capacitance scaled by
 # B_ECO_CAP_SLOW and B_ECO_CAP_FAST, and scenes named with the suffix given.
+# A touch-up pass (B_ECO_SPEF_DIR set) takes the sign-off run's own extraction of its start
+# database for the first timing instead, as slow.spef and fast.spef in that folder.
 proc read_signoff_parasitics {suffix} {
-    extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-    set nominal $::env(FLOW_OUT)/eco_nominal$suffix.spef
-    write_spef $nominal
-    foreach corner {slow fast} factor [list $::env(B_ECO_CAP_SLOW) $::env(B_ECO_CAP_FAST)] {
-        set spef $::env(FLOW_OUT)/eco_$corner$suffix.spef
-        exec python3 flow/views_spef.py $nominal $spef --factor $factor \
-            --note "capacitance $factor times nominal, for the hold ECO"
-        read_spef -name $corner$suffix $spef
+    if {$suffix eq "" && [info exists ::env(B_ECO_SPEF_DIR)] && $::env(B_ECO_SPEF_DIR) ne ""} {
+        foreach corner {slow fast} {
+            read_spef -name $corner$suffix $::env(B_ECO_SPEF_DIR)/$corner.spef
+        }
+    } else {
+        extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+        set nominal $::env(FLOW_OUT)/eco_nominal$suffix.spef
+        write_spef $nominal
+        foreach corner {slow fast} factor [list $::env(B_ECO_CAP_SLOW) $::env(B_ECO_CAP_FAST)] {
+            set spef $::env(FLOW_OUT)/eco_$corner$suffix.spef
+            exec python3 flow/views_spef.py $nominal $spef --factor $factor \
+                --note "capacitance $factor times nominal, for the hold ECO"
+            read_spef -name $corner$suffix $spef
+        }
     }
     foreach mode {func shift} {
         define_scene ${mode}_slow$suffix -mode $mode -liberty $::env(SLOW_LIBS) -spef slow$suffix
@@ -254,6 +262,26 @@ set left [hold_misses 0.0]
 puts "eco: [dict size $left] ends miss hold after the ECO"
 if {[dict size $left]} {
     error "eco: hold still missed at [join [dict keys $left] {, }]"
+}
+# A delay cell must not cost a padded end its setup: the ends' setup at the slow corner, on the
+# routed extraction, must not be negative.
+set late {}
+dict for {endpoint scenes} $misses {
+    foreach scene {func_slow_routed shift_slow_routed} {
+        with_output_to_variable report {report_checks -path_delay max -to [get_pins $endpoint] \
+            -scene $scene -format end}
+        foreach line [split $report \n] {
+            if {[regexp {\s(-?[0-9.]+) \((VIOLATED|MET)\)$} $line -> slack]} {
+                puts [format "eco: %s setup %.3f ns in %s" $endpoint $slack $scene]
+                if {$slack < 0} {
+                    lappend late $endpoint
+                }
+            }
+        }
+    }
+}
+if {[llength $late]} {
+    error "eco: setup missed at [join [lsort -unique $late] {, }]"
 }
 foreach name [dict keys $touched] {
     report_check_types -max_slew -max_capacitance -net [get_nets $name] -verbose \

@@ -49,11 +49,20 @@ endif
 B_DECAP_CELLS := sg13g2_decap_8 35.5 sg13g2_decap_4 17.9
 
 # Hold ECO
-# Ends that keep less than B_ECO_HOLD_MARGIN of hold at sign-off's extraction get a delay cell in
+# Ends that keep less than B_ECO_HOLD_MARGIN of hold at the corners' extraction (the layout tool's
+# nominal extraction, capacitance scaled as sign-off scales it) get a delay cell in
 # front of their pin, in place of the nearest decap and fill cells within B_ECO_SEARCH um of it.
 B_ECO_HOLD_MARGIN := 0.05
 B_ECO_HOLD_CELL := sg13g2_dlygate4sd3_1
 B_ECO_SEARCH := 60
+# Release 2.1's hold touch-up (B_TOUCHUP set) pads, with the same cell and search, every end that
+# keeps less than B_TOUCHUP_MARGIN of hold at sign-off's own extraction of the ECO's database. In
+# layout run 64 the ECO left two ends at -0.014 ns there, each above its 0.05 ns margin at the
+# layout tool's extraction.
+B_TOUCHUP_MARGIN := 0.02
+# The touch-up's delay cell is the smallest delay cell: with B_ECO_HOLD_CELL, three such ends in
+# u_stats.row_write came out 0.13 ns short of setup at the slow corner.
+B_TOUCHUP_CELL := sg13g2_dlygate4sd1_1
 
 # Spare cells
 # Release 2.1 (B_SPARES=1) places a cluster of spares at the centroid of the registers in each

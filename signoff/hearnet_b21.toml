@@ -4,7 +4,7 @@ include = "signoff/hearnet_b.limits.toml"
 design = "build/eco/design.json"
 
 [vars]
-flow = "build/b21/eco_flow"
+flow = "build/b21/touchup_flow"
 synth = "build/eco/synth"
 
 [files]

@@ -91,7 +91,7 @@ plusargs = ["+test=saturate +cases=build/r21/src/tests/cases"]
 
 # The change is made in metal and via layers alone
 [frozen]
-start = "build/b21/eco_flow/7_route.def"
+start = "build/b21/touchup_flow/7_route.def"
 keep = ["base_layers", "ports", "pins", "pin_order", "outline"]
 reason = "a metal-only change: spare cells of release 2.1 are rewired, and no cell is added, removed, resized or moved"
 

@@ -2,7 +2,7 @@
 
 DENSITY_DIR := build/density
 DENSITY_GDS_1_1 ?= build/eco/flow/hearnet.gds
-DENSITY_GDS_2_1 ?= build/b21/eco_flow/hearnet.gds
+DENSITY_GDS_2_1 ?= build/b21/touchup_flow/hearnet.gds
 DENSITY_STEP ?= 20
 DENSITY_THREADS := 4
 DENSITY_PYTHON ?= python3
@@ -38,7 +38,7 @@ density_steps = \
 	echo "reports in $(DENSITY_DIR)/release_1_1.txt and release_2_1.txt; nothing above a maximum"
 
 # The GDS files are prerequisites under their absolute names: eco.mk and b.mk have rules for
-# build/eco/flow/hearnet.gds and build/b21/eco_flow/hearnet.gds, and a prerequisite spelt so would
+# build/eco/flow/hearnet.gds and build/b21/touchup_flow/hearnet.gds, and a prerequisite spelt so would
 # make `make density` rerun those flows into the release run's build folder. Under another name
 # make has no rule for them and only requires that they exist.
 density: $(abspath $(DENSITY_GDS_1_1) $(DENSITY_GDS_2_1))
