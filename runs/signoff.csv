@@ -30,6 +30,22 @@ hearnet_b,setup_slack_ns,0.108614
 hearnet_b,synth_cells,64930
 hearnet_b,timed_endpoints,44074
 hearnet_b,wire_length_um,5.83732e+06
+hearnet_b21,bench_cycles_per_sample,2
+hearnet_b21,bench_swap_latency_cycles,4
+hearnet_b21,cell_area_um2,1.42976e+06
+hearnet_b21,core_area_um2,3.44923e+06
+hearnet_b21,die_area_um2,3.50651e+06
+hearnet_b21,die_aspect,1.3029
+hearnet_b21,excepted_endpoints,216
+hearnet_b21,exceptions,14
+hearnet_b21,hold_slack_ns,0.022847
+hearnet_b21,max_delays_ns,6
+hearnet_b21,period_ns,6.51
+hearnet_b21,power_mw,212.188
+hearnet_b21,setup_slack_ns,0.108088
+hearnet_b21,synth_cells,64930
+hearnet_b21,timed_endpoints,44756
+hearnet_b21,wire_length_um,5.90587e+06
 hearnet_eco,bench_cycles_per_sample,2
 hearnet_eco,bench_swap_latency_cycles,4
 hearnet_eco,cell_area_um2,1.36176e+06
