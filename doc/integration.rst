@@ -402,7 +402,58 @@ A fix found after the masks are made is written as gates against the nets of the
 The chip then needs new masks for Metal1 to TopMetal2 and their vias, and new views of the block.
 Such a change was rehearsed on release 2.1 (runs/release_2_1.rst); it belongs to no release.
 
-Release 2.1 is not signed off yet (two ends miss hold at the fast corner by 0.014 ns), so its views in build/b21/views, built from layout run 64 with that sign-off run's parasitics, are not a hand-off.
+Views
+~~~~~
+
+Release 2.1 is layout run 65: run 64 with a hold touch-up at sign-off's own extraction (runs/release_2_1.rst).
+``make b21-signoff`` on run 65 in the main build gave SIGNOFF PASS on signoff/hearnet_b21.toml, and ``make b21-views`` built its views into build/b21/views with that sign-off run's parasitics at the slow, typical and fast corners.
+The views check passed (15 of 15), and the views' summary found its 22 clock arrivals and port slacks within 10 ps of the clock report's (all within 1 ps).
+The figures below come from that summary and that sign-off run, beside release 2.0's from its second release run (the Hear-Net B section above); release 2.1's have not come from a release run, since ``make release`` has not run on it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 2.0 (run 57)
+     - Release 2.1 (run 65)
+   * - clk_line insertion, mean over its registers, func slow, typical and fast (ns)
+     - 2.622, 1.700 and 1.175
+     - 2.473, 1.597 and 1.101
+   * - clk_ring insertion, mean over its registers, func slow, typical and fast (ns)
+     - 2.692, 1.698 and 1.156
+     - 2.350, 1.477 and 1.000
+   * - clk_scan insertion, mean over its registers, shift slow, typical and fast (ns)
+     - 2.737, 1.764 and 1.208
+     - 2.596, 1.665 and 1.135
+   * - sb_* inputs, latest arrival, func slow (ns, budget 2.60)
+     - 5.14
+     - 5.46
+   * - coef_ready, latest arrival, func slow (ns, budget 3.40)
+     - 4.17
+     - 4.02
+   * - coef_* outputs, latest, func slow (ns, budget 3.11)
+     - 0.96
+     - 0.98
+   * - worst port slack, func slow, setup and hold, inputs (ns)
+     - 0.453 and 0.361
+     - 0.305 and 0.257
+   * - worst port slack, func slow, setup and hold, outputs (ns)
+     - 1.771 and 0.316
+     - 1.795 and 0.358
+   * - worst port slack, shift fast, hold, inputs and outputs (ns)
+     - 0.053 and 0.103
+     - 0.097 and 0.134
+   * - IR drop (mV)
+     - 13.535
+     - 13.228
+   * - hold-fix cells, share of standard-cell area
+     - 1.783%
+     - 1.791%
+
+The mean insertion is lower in release 2.1 because its clock stage puts clock buffers in front of the leaves of early SRAMs and brings the ring tree to the line tree with smaller delay cells; the latest register comes at 2.844 ns against release 2.0's 2.932 ns (clock reports at sign-off's extraction).
+A chip that timed release 2.0 must take release 2.1's Liberty and SPEF: the port figures above move by up to 0.32 ns (the sb_* inputs' latest arrival).
+
+Metal density of release 2.1 (``make density`` on run 65's GDS, d4532302, in the main build) is above no maximum on any layer, and, as for release 2.0, below the minimum on Metal2 to TopMetal2 (global 15.04, 19.78, 19.31, 12.98, 7.44 and 0 %), which the chip's fill must supply; Metal1 stands at 39.72 % globally and 37.6 to 42.1 % in its windows.
 
 Metal density
 -------------

@@ -794,7 +794,7 @@ The trunk kept the default rule up to run 56.
 The routed tree of run 50 misses the plan's 2.85 ns and 0.50 ns (2.894 and 0.596 ns), and hold cells came to 2.288%, over the budget above and the specification's 2%.
 The early registers behind the gates' buffer trees set the skew, so there is no room for the larger SRAM advance that would save hold cells.
 Layout run 55 (runs/b_clock_balance.rst) adds a balance after the tree builder: late branches lose a single-load buffer, each SRAM's leaf buffer is sized towards a floor 0.45 ns under the latest register, and registers under that floor get a clock buffer.
-B's route stage repairs hold with 0.05 ns in hand, since the hold ECO pads every end under 0.05 ns at sign-off's extraction after it.
+B's route stage repairs hold with 0.05 ns in hand, since the hold ECO pads every end under 0.05 ns after it, at the layout tool's nominal extraction with sign-off's corner factors for capacitance (not sign-off's own extraction, whose vias are heavier; release 2.1 adds a touch-up at sign-off's own extraction, runs/release_2_1.rst).
 Layout run 57, release 2.0, adds the trunk's double width and spacing to every clk_line net above the last buffers before the registers and SRAMs.
 Routed, run 57 gives 2.858 ns of insertion, 0.523 ns of skew with the SRAMs and hold cells of 1.783% at our own extraction (release 2.0's release run), and 2.932 ns and 0.562 ns at sign-off's own extraction (release 2.0's second release run, runs/release_2_0_close.rst), within the specification's limits and still outside the plan's 2.85 ns, 0.50 ns and 1.5%, which signoff/pending lists as missed.
 

@@ -111,7 +111,78 @@ The LEF abstract of run 64 differs from release 2.0's only in the pins' antenna 
 .. image:: img/b21_spares_run64.png
    :width: 480
 
-Not run: ``make release`` on release 2.1, ``make density`` and the power table on it, and a sign-off of the rehearsal on run 64's database.
+Hold touch-up (layout run 65)
+-----------------------------
+
+Run 65 is run 64 with a stage that the B flow runs after its hold ECO where ``B_TOUCHUP`` is set (b.mk, release 2.1 only).
+The stage runs the sign-off command's parasitics check alone on the ECO's database (``--only parasitics``, 209 s), checks that the run judged that very DEF (flow/signoff_extraction.py), and runs the ECO's script once more from that database with the run's slow and fast extraction in place of the layout tool's own.
+Every end under 0.02 ns of hold there gets the smallest delay cell, sg13g2_dlygate4sd1_1, in place of decap and fill cells beside its pin:
+
+.. code-block:: text
+
+   sign-off extraction: build/b21/signoff_extraction judged build/b21/eco_flow/7_route.def (4085efe327361d0c)
+   eco: 8 ends under 0.02 ns of hold
+   eco: 18 sg13g2_decap_8 removed
+   eco: 2 sg13g2_decap_4 removed
+   eco: 8 delay cells added on 16 nets
+   eco: 0 ends miss hold after the ECO
+   eco: u_stats.row_write[239]$_SDFF_PP0_/D setup 0.260 ns in func_slow_routed
+
+The eight ends are the two that missed in run 64's sign-off, their neighbours u_stats.row_write[240], [241] and [176], and four scan inputs in u_shadow.
+The ECO's script now also fails when a padded end has negative setup at the slow corner after the route.
+It was seen to fail once: with the ECO's own cell, sg13g2_dlygate4sd3_1, in the touch-up (``make`` of the touch-up's database into a scratch folder with ``B_TOUCHUP_CELL=sg13g2_dlygate4sd3_1`` and 4 threads), three ends of u_stats.row_write came out 0.13 ns short of setup, and the stage stopped:
+
+.. code-block:: text
+
+   eco: 0 ends miss hold after the ECO
+   Error: eco_b.tcl, 285 eco: setup missed at u_stats.row_write[239]$_SDFF_PP0_/D, u_stats.row_write[240]$_SDFF_PP0_/D, u_stats.row_write[241]$_SDFF_PP0_/D
+
+The sign-off command's slack check alone on run 65 (``--only slack``, its own folder) then passed:
+
+.. code-block:: text
+
+   PASS  slack        42 of 42 items passed, 222 s
+   figures: period_ns=6.51 setup_slack_ns=0.10809 hold_slack_ns=0.022847
+
+Sign-off of layout run 65 (release 2.1)
+---------------------------------------
+
+``make b21-signoff SIGNOFF_FLAGS=--record`` on layout run 65 in the main build, at commit 924b498 with the scripts of that commit, ran the whole sign-off (3,979 s with 4 jobs, while the layout and checks of other work used other cores), then the project's checks and the views' summary:
+
+.. code-block:: text
+
+   PASS  slack        42 of 42 items passed, 863 s
+   PASS  drc          3 of 3 items passed, 3628 s
+   PASS  mutants      2 of 2 items passed, 3979 s
+   figures: ... cell_area_um2=1.4298e+06 wire_length_um=5.9059e+06 power_mw=212.19 period_ns=6.51 setup_slack_ns=0.10809 hold_slack_ns=0.022847 timed_endpoints=44756 ...
+   SIGNOFF PASS hearnet_b21: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+The run wrote release 2.1's first row of runs/signoff.csv (record is not applicable to a configuration without one), committed with this record.
+Hold at the fast corner is +0.0229 ns in func and shift, at the typical corner +0.0801 ns, and setup at the slow corner +0.1081 ns; mutants 96.7% (control 95.0%), DRC 0, IR drop 13.228 mV, power 212.188 mW of which 39.650 mW in the clock and 60.421 mW in the SRAMs.
+
+The project's clock report first failed in that make run: skew with the SRAMs came to 0.508 ns against the listed row's 0.507 ns (run 64), a listed miss whose figure no longer matched, as the check requires.
+The row in signoff/pending was brought to run 65's 0.508 ns, and the hold-cell row to 1.791%, and ``make b21-checks`` then passed every check (3 minutes):
+
+.. code-block:: text
+
+   ok   clk_line insertion, func slow: 2.844 ns, limit 3.000 ns
+   ok   clk_line skew with SRAMs, func slow: 0.508 ns, limit 0.600 ns
+   ok   clk_ring mean insertion against clk_line, func slow: 0.129 ns, limit 0.300 ns
+   ok   ring tree mean insertion against line tree, shift slow: 0.122 ns, limit 0.300 ns
+   ok   target hearnet_b21 clk_line insertion, func slow: 2.844 ns, target 2.85 ns
+   LISTED MISS target hearnet_b21 clk_line skew with SRAMs, func slow: 0.508 ns, target 0.50 ns, best 0.507 ns in layout run 64, ...
+   LISTED MISS target hearnet_b21 hold-only cells of the standard-cell area: 1.791 %, target 1.50 %, best 1.627 % in layout run 61, ...
+   PASS outline, scan-check (8 chains of 1,244 or 1,245 flops), xcheck, equiv, clock-report, hold-table, electrical-margin, views-check (15 of 15)
+
+The floorplan check passed on the placement (80,958 cells, utilisation 0.607), and ``make spares-check`` on run 65's routed database (1,355 spares in 169 clusters and 2 ring spare flops, every one tied, open and within reach, the worst register 139.2 um from a spare flop).
+``make density`` on run 65's GDS (87 s) found no window above a maximum; its figures are in doc/integration.rst, Release 2.1.
+
+The hold ECO of run 64 ran again in the main build when its script changed, and wrote the same DEF (4085efe3), so the extraction was not repeated.
+The design area grew from 2,221,878 to 2,221,994 um2.
+
+.. image:: img/b21_route_run65.png
+   :width: 480
+
 
 Metal-only rehearsal
 --------------------

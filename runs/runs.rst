@@ -531,6 +531,86 @@ enable in place of a clock gate.
      - 0
      - 2,193,069
      - b_clock_balance.rst
+   * - 58 release 2.1: spare clusters for 90% of the reach
+     - eco
+     - not kept
+     - not kept
+     - not kept
+     - not kept
+     - not kept
+     - not kept
+     - release_2_1.rst
+   * - 59 spares for 80% of the reach, spare flops on the nearest ungated leaf
+     - cts (stopped)
+     - not kept
+     - not kept
+     - -
+     - not kept
+     - -
+     - not kept
+     - release_2_1.rst
+   * - 60 59 with the spare flops on the root through the tree builder
+     - route (stopped)
+     - not kept
+     - not kept
+     - not kept
+     - not kept
+     - not kept
+     - not kept
+     - release_2_1.rst
+   * - 61 60 with two ring spare flops, no route hold margin
+     - eco
+     - not kept
+     - not kept
+     - not kept
+     - not kept
+     - not kept
+     - not kept
+     - release_2_1.rst
+   * - 62 61 with a buffer at the clock pin of early SRAMs, smaller ring delay cells
+     - route (stopped)
+     - not kept
+     - not kept
+     - -
+     - not kept
+     - -
+     - not kept
+     - release_2_1.rst
+   * - 63 62 with sg13g2_buf_16 at the SRAM clock pin
+     - route (stopped)
+     - not kept
+     - not kept
+     - -
+     - not kept
+     - -
+     - not kept
+     - release_2_1.rst
+   * - 64 clock buffers in front of early SRAMs' leaves
+     - eco
+     - +0.22 / -0.10 / +0.21
+     - 0.00 / -0.20 / 0.00
+     - 0.00
+     - 127
+     - 0
+     - 2,221,878
+     - release_2_1.rst
+   * - 65 64 with the hold touch-up at sign-off's extraction (release 2.1)
+     - touch-up
+     - +0.22 / -0.10 / +0.21
+     - 0.00 / -0.20 / 0.00
+     - 0.00
+     - 127
+     - 0
+     - 2,221,994
+     - release_2_1.rst
+
+Runs 58 to 65 are release 2.1, Hear-Net B with spare cells, built into build/b21 with 8 layout
+threads. The build folder of runs 58 to 63 was overwritten by the next run and their stage figures
+were not kept; runs/release_2_1.rst says what each changed and showed. Runs 64 and 65 give the
+stage logs of build/b21: runs 58 to 65 keep no hold margin at the route stage, so their routed
+hold is the route stage's 0.00 ns, and the areas are after the hold ECO (run 64) and after the
+touch-up (run 65). Run 65 does not lay out again: it pads run 64's database where sign-off's own
+extraction leaves less than 0.02 ns of hold.
 
 Runs 51 to 57 rebuilt Hear-Net B from an empty build folder on another machine, the same scripts
 up to global route giving run 45's overflow and slack again, and change only B's clock and route
@@ -633,3 +713,24 @@ Sign-off runs
      - +0.109 / +0.069
      - none
      - signoff_run7.rst
+   * - release 2.1, run 61
+     - release 2.1, layout run 61, in the main build
+     - FAIL, 29 passed; record could not run, because runs/signoff.csv held no row for hearnet_b21
+     - +0.067 / +0.014
+     - record
+     - release_2_1.rst
+   * - release 2.1, run 64
+     - release 2.1, layout run 64, in the main build, with --record
+     - FAIL, 28 passed (record written, not committed)
+     - +0.108 / -0.014
+     - slack (hold at the fast corner, two ends)
+     - release_2_1.rst
+   * - release 2.1, run 65
+     - release 2.1, layout run 65, in the main build at commit 924b498, with --record
+     - PASS, 29 passed (record written, not compared)
+     - +0.108 / +0.023
+     - none
+     - release_2_1.rst
+
+Release 2.0's sign-off runs are recorded in runs/release_2_0.rst and runs/release_2_0_close.rst,
+not in this table.
