@@ -280,12 +280,12 @@ The last column names the run that answers each case, or says that none does.
      - without a defined flow, a repair, hold, decap, placement or fill step after the edits changes the base layers
      - medium
      - the metal-only stage only moves pins and routes, and fails if any cell was added, removed, resized or moved
-     - the rehearsal's layout stage, which compares every cell's master, place and orientation and found none changed (runs/release_2_1.rst); its sign-off with [frozen] base_layers was not run
+     - the rehearsal's layout stage, which compares every cell's master, place and orientation and found none changed, and the rehearsal's sign-off on layout run 65 with [frozen] base_layers: 0 changes, 0 cells added, removed, resized or moved (runs/release_2_1.rst)
    * - F4
      - the rehearsal's "row waiting" term comes from the swap engine at the east edge and the flag sits in the register file in the southwest, so one net runs about 2.5 mm from a spare gate of drive 1
      - high
      - the rehearsal's mapping and its timing on sign-off's extraction
-     - the rehearsal (runs/release_2_1.rst): five spare buffers as repeaters, and at least 0.90 ns of setup into the flag at our own extraction; not judged at sign-off's
+     - the rehearsal (runs/release_2_1.rst): five spare buffers as repeaters; setup into the flag 0.83 ns at our own extraction and 0.39 ns at sign-off's (layout run 65), and its sign-off passed
    * - F5
      - a fix into an SRAM input behind the channel's delay cell loses the SRAM's hold, and one in front of it has about 0.7 ns of setup room
      - medium
@@ -295,7 +295,7 @@ The last column names the run that answers each case, or says that none does.
      - a spare flop is clocked with the ungated registers, and an early gated register driving it through one gate can miss hold at the fast corner
      - medium
      - none beyond the delay cell in every second cluster
-     - the rehearsal's own timing, at least 0.45 ns of hold into the flag at our extraction, not at sign-off's; the general case is not answered
+     - the rehearsal: 0.45 ns of hold into the flag at our extraction and 0.42 ns at sign-off's fast corner (layout run 65); the general case is not answered
    * - F7
      - the spare check followed clock gates, so a spare flop behind one passed, and it did not see a scan input without a driver
      - medium
@@ -305,17 +305,17 @@ The last column names the run that answers each case, or says that none does.
      - antenna repair would insert diodes, which a metal-only change cannot
      - medium
      - the metal-only stage runs no antenna repair
-     - the rehearsal's route found no antenna violation; sign-off's antenna check did not run on it
+     - the rehearsal's route found no antenna violation, and sign-off's antenna check passed on it (layout run 65)
    * - F9
      - unused spare flops are registers that the equivalence check cannot match, a used one carries a spare's name, and a register with reset value 1 has no spare
      - low
      - the plan gives the inverter pair for a reset value of 1
-     - sign-off's equivalence checks on release 2.1 (layout runs 61 and 64) passed with the unused spares; the rehearsal's did not run
+     - sign-off's equivalence checks on release 2.1 (layout runs 61, 64 and 65) passed with the unused spares, and the rehearsal's passed with a used one (layout run 65)
    * - F10
      - 169 spare flops clocked every cycle, with their clock wire, cost power that no record states
      - low
      - release 2.1's record sets its power beside release 2.0's
-     - sign-off of layout run 64: 212.187 mW against release 2.0's 208.895 mW (runs/release_2_1.rst)
+     - sign-off of layout runs 64 and 65: 212.187 and 212.188 mW against release 2.0's 208.895 mW (runs/release_2_1.rst)
    * - F11
      - a tap on a net that already has eight loads breaks the fanout limit, and a new crossing needs two flops side by side where a cluster has one
      - low

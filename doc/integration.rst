@@ -400,7 +400,8 @@ How a late fix is made
 The block carries about 1,357 spare cells in 169 clusters over the standard-cell area, tied low and with open outputs, and two spare flops beside the ring node (doc/plan.rst, Spare cells).
 A fix found after the masks are made is written as gates against the nets of the routed database, mapped onto the nearest spares, and routed in the metal and via layers alone, with every cell where it was (eco/rehearsal/README.rst).
 The chip then needs new masks for Metal1 to TopMetal2 and their vias, and new views of the block.
-Such a change was rehearsed on release 2.1 (runs/release_2_1.rst); it belongs to no release.
+Such a change was rehearsed on release 2.1 and signed off with the base layers frozen (runs/release_2_1.rst); it belongs to no release.
+Its one long net, about 2.5 mm through five spare buffers, kept 0.39 ns of setup at sign-off's extraction against 0.83 ns at the layout tool's own, so such a fix is timed at sign-off's extraction before it is taken.
 
 Views
 ~~~~~

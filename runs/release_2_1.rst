@@ -221,6 +221,7 @@ The change was therefore written by hand as 12 gates and a register against the 
 
 The spare flop kept its clock leaf, line reset and chain place.
 On layout run 64's database the stage's own timing, on the nominal extraction, kept at least 0.90 ns of setup and 0.45 ns of hold into the flag's D input over the paths it reports, with the whole design at +0.21 ns of setup and +0.05 ns of hold.
+Made again on layout run 65's database (``make r21-gds``, 32 s), the mapping was the same (13 cells on spares, farthest 117.0 um, mean 55.7 um, 5 repeaters, 18 spares, 44 nets routed again), every net that change.tcl names was still found, and the stage's own timing kept at least 0.83 ns of setup and 0.45 ns of hold into the flag's D input, with the whole design at +0.21 ns and +0.05 ns.
 The route found no antenna violation, so no jump or diode, and the detailed router ended with no violation.
 
 .. image:: img/r21_rehearsal.png
@@ -233,3 +234,47 @@ With the planted fault (eco/rehearsal/faults/hold_waited_not_sticky.patch) run s
 .. code-block:: text
 
    FAIL  test=swap_hold   ... ERROR ... hold_waited: after the losses of block 6 dropped the waiting rows: HOLD_WAITED 0, expected 1
+
+Sign-off of the rehearsal on layout run 65
+------------------------------------------
+
+``make r21-signoff SIGNOFF_FLAGS=--record`` in the main build, started at commit 9151236 with the rehearsal built on layout run 65's database, ran the whole sign-off of signoff/hearnet_r21.toml (4,437 s to its last check, DRC, with 4 jobs, while CI ran in a clean clone beside it) and then the planted fault:
+
+.. code-block:: text
+
+   PASS  frozen       5 of 5 items passed, 407 s
+   PASS  goals        11 of 11 items passed, 0 s
+   figures: ... synth_cells=64733 ... wire_length_um=5.911e+06 power_mw=212.2 period_ns=6.51 setup_slack_ns=0.10792 hold_slack_ns=0.022793 timed_endpoints=44758 ...
+   SIGNOFF PASS hearnet_r21: 30 passed; not applicable: rebuilt, levels, faults, record
+   PASS r21-fault: run swap_hold fails in its part hold_waited with a flag that does not hold
+
+- Frozen: base layers, ports, pins, pin order and outline show 0 changes against run 65's routed DEF; the goals give 0 cells added, removed, resized and moved, and 63 nets rerouted (at most 100). The rehearsal's own stage counted 44 nets that it routed again; sign-off's count of 63 also takes in nets whose wires changed beside them, and was not traced net by net.
+- Equivalence: the final netlist is proved equal to the resynthesized changed RTL (9,793 registers, 99 outputs, 3,900 SRAM inputs), and the RTL check found 0 differences in 64 random runs of 20,000 cycles beside its proof (1,206 of 33,373 compare points rest on the random runs, as for release 2.1).
+- The bench with the change: all twelve runs pass on the RTL and at gate level from three random starts and from all ones; coverage and mutants as release 2.1 (96.7%, control 95.0%).
+- DRC 0, LVS clean (200,525 instances, 88,212 nets), no antenna violation (design review F8), IR drop and power 212.197 mW, 0.009 mW over release 2.1.
+
+The run wrote the rehearsal's first row of runs/signoff.csv, committed with this record.
+
+The flag's paths at sign-off's extraction, from a session of the layout tool on the rehearsal's routed database with the sign-off run's SPEF of each corner and the functional SDC (one corner per session; its script was not kept in the repository):
+
+.. code-block:: text
+
+   slow  max  spare_164_sdfrbpq_1_0/D    8.27    7.88    0.39 (MET)
+   slow  min  spare_164_sdfrbpq_1_0/D    2.06    3.29    1.23 (MET)
+   fast  max  spare_164_sdfrbpq_1_0/D    7.22    3.05    4.18 (MET)
+   fast  min  spare_164_sdfrbpq_1_0/D    0.97    1.38    0.42 (MET)
+
+Setup into the flag is 0.39 ns at sign-off's extraction against 0.83 ns at the stage's own: the row-waiting net runs about 2.5 mm through five spare buffers, and sign-off's heavier vias cost it 0.44 ns.
+From the flag's clock pin, the paths keep at least 4.28 ns of setup (into u_regs.ack_rdata[3], the read of STATUS) and 0.23 ns of hold (at the fast corner, into u_stats.s4_corr[53]'s scan input, the next flop of its chain).
+
+.. image:: img/r21_rehearsal.png
+   :width: 480
+
+The rehearsal on layout run 65: the 18 spares that it took and its new nets, over the SRAMs (``make r21-pictures``).
+
+Not run
+-------
+
+- ``make release`` on release 2.1: not run in this session. It would build and sign off releases 1.0, 1.1, 2.1 and the rehearsal under the release bars (about four hours here), and it cannot end with exit code 0 while releases 1.0 and 1.1 read 3.047 ns of clk_line insertion against the 3.0 ns bar at sign-off's extraction (runs/release_2_0_close.rst).
+- ``make signoff`` from a clean checkout with release 2.1 and the rehearsal: not run as one piece; its parts ran in the main build as recorded above.
+- The power table of all four configurations (``make power-table``): the sign-off runs of releases 1.0 and 1.1 were not in the main build; flow/power_table.py ran on release 2.1's sign-off run alone (README, Release 2.1).

@@ -731,6 +731,12 @@ Sign-off runs
      - +0.108 / +0.023
      - none
      - release_2_1.rst
+   * - rehearsal, run 65
+     - the metal-only rehearsal on layout run 65, in the main build at commit 9151236, with --record
+     - PASS, 30 passed, frozen included (record written, not compared)
+     - +0.108 / +0.023
+     - none
+     - release_2_1.rst
 
 Release 2.0's sign-off runs are recorded in runs/release_2_0.rst and runs/release_2_0_close.rst,
 not in this table.

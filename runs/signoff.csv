@@ -61,3 +61,19 @@ hearnet_eco,setup_slack_ns,0.157187
 hearnet_eco,synth_cells,64930
 hearnet_eco,timed_endpoints,44072
 hearnet_eco,wire_length_um,5.79449e+06
+hearnet_r21,bench_cycles_per_sample,2
+hearnet_r21,bench_swap_latency_cycles,4
+hearnet_r21,cell_area_um2,1.42976e+06
+hearnet_r21,core_area_um2,3.44923e+06
+hearnet_r21,die_area_um2,3.50651e+06
+hearnet_r21,die_aspect,1.3029
+hearnet_r21,excepted_endpoints,216
+hearnet_r21,exceptions,14
+hearnet_r21,hold_slack_ns,0.022793
+hearnet_r21,max_delays_ns,6
+hearnet_r21,period_ns,6.51
+hearnet_r21,power_mw,212.197
+hearnet_r21,setup_slack_ns,0.107921
+hearnet_r21,synth_cells,64733
+hearnet_r21,timed_endpoints,44758
+hearnet_r21,wire_length_um,5.91097e+06
