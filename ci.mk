@@ -55,13 +55,14 @@ ci-early: $(FLOW_OUT)/4_place.odb
 
 # Project checks
 ci-checks: check-floorplan outline-check outline-check-bad floorplan-fit-bad views-check views-check-bad scan-check scan-check-bad xcheck xcheck-bad equiv equiv-bad clock-report hold-table hold-table-bad targets-bad electrical-margin electrical-margin-bad \
-	power-table-bad density-bad spares-check-bad
+	power-table-bad density-bad spares-check-bad driven-check-bad
 
 # Everything from a clean checkout to GDS, then the whole sign-off, the project's checks and the
 # views, for release 1.0, then for the ECO of release 1.1 on it, then for release 2.1 and the
-# metal-only rehearsal on it, and the density and power tables of the releases. Release 2.0 is
-# rebuilt from its own release commit (README). A part that fails does not stop the later ones,
-# so that one run judges all four, and the target fails at the end, naming every part that failed.
+# metal-only rehearsal on it, the spares' checks on both, and the density and power tables of the
+# releases. Release 2.0 is rebuilt from its own release commit (README). A part that fails does not
+# stop the later ones, so that one run judges all four, and the target fails at the end, naming
+# every part that failed.
 signoff:
 	$(MAKE) -j 2 signoff-layouts
 	@failed=; \
@@ -71,6 +72,7 @@ signoff:
 	$(MAKE) eco-signoff || failed="$$failed eco-signoff"; \
 	$(MAKE) b21-signoff || failed="$$failed b21-signoff"; \
 	$(MAKE) r21-signoff || failed="$$failed r21-signoff"; \
+	$(MAKE) -k spares-check driven-check r21-net-changes r21-flag-timing r21-flag-timing-bad || failed="$$failed spare-checks"; \
 	$(MAKE) -k density power-table || failed="$$failed tables"; \
 	if [ -n "$$failed" ]; then echo "FAIL signoff:$$failed"; exit 1; fi; \
 	echo "PASS signoff: release 1.0, release 1.1, release 2.1 and the metal-only rehearsal"

@@ -115,3 +115,61 @@ r21-pictures: $(R21_FLOW)/hearnet.gds
 		PICTURE_NETS=$(R21_FLOW)/picture_nets.txt $(PICTURE_RUN) flow/spare_picture.tcl > $(R21_FLOW)/picture.log 2>&1 \
 		|| { tail -20 $(R21_FLOW)/picture.log; exit 1; }
 	@grep "^picture:" $(R21_FLOW)/picture.log
+
+# Drivers of every cell input (design review F7)
+# Every cell input of release 2.1 and of the rehearsal lies on a net with exactly one driver: no
+# input that a rerouted spare or a cut net leaves floating, no net without a driver and none with
+# two. The bad case has one of each and must fail on all three.
+DRIVEN_LEFS = $(CELL_LEF) $(MACRO_LEFS)
+
+.PHONY: driven-check driven-check-bad r21-net-changes
+
+driven-check: $(B21_DIR)/touchup_flow/hearnet.gds $(R21_FLOW)/hearnet.gds
+	@status=0; \
+	python3 tests/check_driven.py --def $(B21_DIR)/touchup_flow/7_route.def --lef $(DRIVEN_LEFS) \
+		--name "release 2.1" > $(B21_DIR)/driven.txt || status=$$?; cat $(B21_DIR)/driven.txt; \
+	python3 tests/check_driven.py --def $(R21_FLOW)/7_route.def --lef $(DRIVEN_LEFS) \
+		--name rehearsal > $(R21_DIR)/driven.txt || status=$$?; cat $(R21_DIR)/driven.txt; \
+	[ $$status -eq 0 ] || { echo "FAIL driven-check: exit $$status"; exit 1; }
+
+driven-check-bad:
+	@mkdir -p build
+	@status=0; python3 tests/check_driven.py --def tests/cases/driven_bad/bad.def --lef $(DRIVEN_LEFS) \
+		--name driven_bad > build/driven_bad.log || status=$$?; cat build/driven_bad.log; \
+	[ $$status -eq 1 ] || { echo "FAIL driven-check-bad: exit $$status, not 1"; exit 1; }
+	@grep -qx "FOUND floating input: u_nand/B (sg13g2_nand2_1)" build/driven_bad.log
+	@grep -qx "FOUND undriven net: n2: 2 loads, first u_buf/A" build/driven_bad.log
+	@grep -qx "FOUND net with several drivers: out_y: u_nand/Y, u_tie/L_LO" build/driven_bad.log
+	@echo "PASS driven-check-bad: a floating input, a net without a driver and a net with two each fail"
+
+# Nets that the metal-only change touched, against release 2.1's routed DEF, by kind: new, gone,
+# with other pins, or with other wires alone (sign-off's frozen check counts them as rerouted).
+r21-net-changes: $(R21_FLOW)/hearnet.gds
+	python3 flow/net_changes.py --base $(R21_BASE)/7_route.def --changed $(R21_FLOW)/7_route.def \
+		--names $(R21_DIR)/net_changes_names.txt > $(R21_DIR)/net_changes.txt
+	head -n 1 $(R21_DIR)/net_changes.txt
+
+# Timing of the flag's paths at sign-off's own extraction of the rehearsal (design review F4 and
+# F6): worst setup at the slow corner and worst hold at the fast corner into and out of the flag.
+.PHONY: r21-flag-timing r21-flag-timing-bad
+FLAG_MIN_SLACK ?= 0.0
+FLAG_SUFFIX ?=
+r21-flag-timing: LAYOUT_THREADS := 4
+r21-flag-timing: $(R21_FLOW)/hearnet.gds
+	@for corner in $(SIGNOFF_CORNER_slow) $(SIGNOFF_CORNER_fast); do \
+		test -f $(R21_SIGNOFF_OUT)/parasitics/$$corner.spef \
+			|| { echo "FAIL $@: no sign-off SPEF $(R21_SIGNOFF_OUT)/parasitics/$$corner.spef"; exit 1; }; done
+	@FLAG_DB=$(R21_FLOW)/7_route.odb FLAG_SPEF_SLOW=$(R21_SIGNOFF_OUT)/parasitics/$(SIGNOFF_CORNER_slow).spef \
+		FLAG_SPEF_FAST=$(R21_SIGNOFF_OUT)/parasitics/$(SIGNOFF_CORNER_fast).spef \
+		FLAG_MIN_SLACK=$(FLAG_MIN_SLACK) timeout 1800 $(LAYOUT_RUN) tests/flag_timing.tcl > $(R21_DIR)/flag_timing$(FLAG_SUFFIX).log 2>&1 \
+		|| { grep -E "^(flag timing:|Error)" $(R21_DIR)/flag_timing$(FLAG_SUFFIX).log || tail -5 $(R21_DIR)/flag_timing$(FLAG_SUFFIX).log; \
+			echo "FAIL $@"; exit 1; }
+	@grep "^flag timing:" $(R21_DIR)/flag_timing$(FLAG_SUFFIX).log
+
+# The same with 1 ns of slack asked for, which the flag's paths at sign-off's extraction do not
+# have: it must fail.
+r21-flag-timing-bad: $(R21_FLOW)/hearnet.gds
+	@if $(MAKE) --no-print-directory r21-flag-timing FLAG_MIN_SLACK=1.0 FLAG_SUFFIX=_bad; then \
+		echo "FAIL $@: the flag's timing passed 1 ns of slack"; exit 1; fi
+	@grep -q "^flag timing: MISS" $(R21_DIR)/flag_timing_bad.log
+	@echo "PASS $@: asked for 1 ns of slack, the flag's timing fails"
