@@ -285,7 +285,7 @@ The last column names the run that answers each case, or says that none does.
      - the rehearsal's "row waiting" term comes from the swap engine at the east edge and the flag sits in the register file in the southwest, so one net runs about 2.5 mm from a spare gate of drive 1
      - high
      - the rehearsal's mapping and its timing on sign-off's extraction
-     - the rehearsal (runs/release_2_1.rst): five spare buffers as repeaters; setup into the flag 0.83 ns at our own extraction and 0.39 ns at sign-off's (layout run 65), and its sign-off passed
+     - the rehearsal (runs/release_2_1.rst): five spare buffers as repeaters; setup into the flag 0.83 ns at our own extraction and 0.387 ns at sign-off's (layout run 65, ``make r21-flag-timing``), and its sign-off passed
    * - F5
      - a fix into an SRAM input behind the channel's delay cell loses the SRAM's hold, and one in front of it has about 0.7 ns of setup room
      - medium
@@ -295,12 +295,12 @@ The last column names the run that answers each case, or says that none does.
      - a spare flop is clocked with the ungated registers, and an early gated register driving it through one gate can miss hold at the fast corner
      - medium
      - none beyond the delay cell in every second cluster
-     - the rehearsal: 0.45 ns of hold into the flag at our extraction and 0.42 ns at sign-off's fast corner (layout run 65); the general case is not answered
+     - the rehearsal: 0.45 ns of hold into the flag at our extraction and 0.417 ns at sign-off's fast corner (layout run 65, ``make r21-flag-timing``); the general case is not answered
    * - F7
      - the spare check followed clock gates, so a spare flop behind one passed, and it did not see a scan input without a driver
      - medium
-     - the check stops at a clock gate and asks for a driver on the scan input; a check that no cell input of the design is left undriven was not added
-     - ``make spares-check-bad`` and layout run 64
+     - the check stops at a clock gate and asks for a driver on the scan input; a second check (``make driven-check``) asks every cell input of release 2.1 and of the rehearsal to lie on a net with exactly one driver
+     - ``make spares-check-bad`` and layout run 64; ``make driven-check`` on layout run 65 and on the rehearsal built on it, 209,890 cell inputs each, none floating, no net without a driver and none with two, and ``make driven-check-bad``, which fails on one of each (runs/release_2_1.rst)
    * - F8
      - antenna repair would insert diodes, which a metal-only change cannot
      - medium
@@ -320,4 +320,4 @@ The last column names the run that answers each case, or says that none does.
      - a tap on a net that already has eight loads breaks the fanout limit, and a new crossing needs two flops side by side where a cluster has one
      - low
      - none
-     - not answered by a run
+     - the rehearsal's taps only: ten existing nets gained one or two loads and end with at most eight (u_swap.slot_valid[0] and [1]; ``make r21-net-changes`` on layout run 65), and sign-off's electrical check, fanout included, passed on it; a crossing fix was not rehearsed, and each cluster on clk_line holds one spare flop

@@ -248,22 +248,30 @@ Sign-off of the rehearsal on layout run 65
    SIGNOFF PASS hearnet_r21: 30 passed; not applicable: rebuilt, levels, faults, record
    PASS r21-fault: run swap_hold fails in its part hold_waited with a flag that does not hold
 
-- Frozen: base layers, ports, pins, pin order and outline show 0 changes against run 65's routed DEF; the goals give 0 cells added, removed, resized and moved, and 63 nets rerouted (at most 100). The rehearsal's own stage counted 44 nets that it routed again; sign-off's count of 63 also takes in nets whose wires changed beside them, and was not traced net by net.
+- Frozen: base layers, ports, pins, pin order and outline show 0 changes against run 65's routed DEF; the goals give 0 cells added, removed, resized and moved, and 63 nets rerouted (at most 100). The rehearsal's own stage counted 44 nets that it routed again; sign-off's count of 63 also takes in 19 nets whose wires alone changed beside them (traced below).
 - Equivalence: the final netlist is proved equal to the resynthesized changed RTL (9,793 registers, 99 outputs, 3,900 SRAM inputs), and the RTL check found 0 differences in 64 random runs of 20,000 cycles beside its proof (1,206 of 33,373 compare points rest on the random runs, as for release 2.1).
 - The bench with the change: all twelve runs pass on the RTL and at gate level from three random starts and from all ones; coverage and mutants as release 2.1 (96.7%, control 95.0%).
 - DRC 0, LVS clean (200,525 instances, 88,212 nets), no antenna violation (design review F8), IR drop and power 212.197 mW, 0.009 mW over release 2.1.
 
 The run wrote the rehearsal's first row of runs/signoff.csv, committed with this record.
 
-The flag's paths at sign-off's extraction, from a session of the layout tool on the rehearsal's routed database with the sign-off run's SPEF of each corner and the functional SDC (one corner per session; its script was not kept in the repository):
+The flag's paths at sign-off's extraction were first read in a session of the layout tool whose script was not kept (setup 0.39 ns and hold 0.42 ns into the flag's D input).
+The script is now kept as ``make r21-flag-timing`` (tests/flag_timing.tcl): it loads the rehearsal's routed database with a sign-off run's SPEF of the slow and fast corners, finds the flag as the one load of net hold_wait_next, and reports the worst setup at the slow corner and the worst hold at the fast corner through its D and Q pins in both modes, failing under 0 ns.
+On the main build at commit b51b58b, with the rehearsal rebuilt from committed files (its DEF 0467787eb811530f) and sign-off's parasitics check alone run on it (``signoff run signoff/hearnet_r21.toml --only parasitics``, 313 s), it gave the figures that the earlier session had read:
 
 .. code-block:: text
 
-   slow  max  spare_164_sdfrbpq_1_0/D    8.27    7.88    0.39 (MET)
-   slow  min  spare_164_sdfrbpq_1_0/D    2.06    3.29    1.23 (MET)
-   fast  max  spare_164_sdfrbpq_1_0/D    7.22    3.05    4.18 (MET)
-   fast  min  spare_164_sdfrbpq_1_0/D    0.97    1.38    0.42 (MET)
+   flag timing: the flag is spare_164_sdfrbpq_1_0
+   flag timing: into    setup func_slow     0.387 ns through spare_164_sdfrbpq_1_0/D
+   flag timing: into    hold  func_fast     0.417 ns through spare_164_sdfrbpq_1_0/D
+   flag timing: into    setup shift_slow   33.877 ns through spare_164_sdfrbpq_1_0/D
+   flag timing: into    hold  shift_fast    0.417 ns through spare_164_sdfrbpq_1_0/D
+   flag timing: out_of  setup func_slow     4.279 ns through spare_164_sdfrbpq_1_0/Q
+   flag timing: out_of  hold  func_fast     0.227 ns through spare_164_sdfrbpq_1_0/Q
+   flag timing: out_of  setup shift_slow   37.769 ns through spare_164_sdfrbpq_1_0/Q
+   flag timing: out_of  hold  shift_fast    0.227 ns through spare_164_sdfrbpq_1_0/Q
 
+With 1 ns of slack asked for (``make r21-flag-timing-bad``) it fails, naming the five paths under it.
 Setup into the flag is 0.39 ns at sign-off's extraction against 0.83 ns at the stage's own: the row-waiting net runs about 2.5 mm through five spare buffers, and sign-off's heavier vias cost it 0.44 ns.
 From the flag's clock pin, the paths keep at least 4.28 ns of setup (into u_regs.ack_rdata[3], the read of STATUS) and 0.23 ns of hold (at the fast corner, into u_stats.s4_corr[53]'s scan input, the next flop of its chain).
 
@@ -271,6 +279,44 @@ From the flag's clock pin, the paths keep at least 4.28 ns of setup (into u_regs
    :width: 480
 
 The rehearsal on layout run 65: the 18 spares that it took and its new nets, over the SRAMs (``make r21-pictures``).
+
+Nets that the rehearsal touched
+-------------------------------
+
+``make r21-net-changes`` (flow/net_changes.py) compares the nets of the rehearsal's routed DEF with those of layout run 65, on the same main build at commit b51b58b:
+
+.. code-block:: text
+
+   net changes: new 17, gone 0, pins 27, wires 19, same 86970; 63 nets not the same
+
+The 17 new nets are the change's own (hold_wait_*, five of them the repeaters' segments).
+The 27 nets with other pins are the ten base nets that the change taps or cuts (u_swap.slot_valid[0] and [1], u_swap.sending, u_regs.swap_hold, the decodes _014773_, _024891_ and _025747_, the read bits _033946_ and _047859_, whose old loads moved to the change, and the spare flop's own output scan_78040_Q, which gains two loads) and 17 tie nets that lost the spare inputs now in use.
+These 44 are the nets that the stage routed again.
+The other 19 kept their pins and were moved by the router to make room, among them one clock net, clknet_leaf_106__000926_, and the scan net scan_77095_Q; with them the count is sign-off's 63.
+After the change the tapped nets have at most eight loads (u_swap.slot_valid[0] and [1]).
+
+Every cell input on a net with one driver
+-----------------------------------------
+
+``make driven-check`` (tests/check_driven.py, design review F7) reads a routed DEF with the cells' pin directions and fails on a cell input on no net, a net with loads and no driver, or a net with two drivers.
+On the main build at commit b51b58b:
+
+.. code-block:: text
+
+   SUMMARY release 2.1: 200525 cells, 209890 cell inputs, 87016 nets, 209997 loads checked
+   RESULT PASS release 2.1: every cell input is on a net with exactly one driver
+   SUMMARY rehearsal: 200525 cells, 209890 cell inputs, 87033 nets, 209997 loads checked
+   RESULT PASS rehearsal: every cell input is on a net with exactly one driver
+
+It also passed on release 1.0's routed DEF (201,241 cell inputs) in the release run's build.
+``make driven-check-bad`` sees it fail on tests/cases/driven_bad/bad.def, written by hand with one of each fault:
+
+.. code-block:: text
+
+   FOUND floating input: u_nand/B (sg13g2_nand2_1)
+   FOUND undriven net: n2: 2 loads, first u_buf/A
+   FOUND net with several drivers: out_y: u_nand/Y, u_tie/L_LO
+   RESULT FAIL driven_bad: 3 findings
 
 Not run
 -------
