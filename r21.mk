@@ -101,7 +101,7 @@ r21-fault: $(R21_DESIGN)
 R21_CONFIG := signoff/hearnet_r21.toml
 R21_SIGNOFF_OUT ?= build/signoff/hearnet_r21
 
-r21-signoff: $(R21_FLOW)/hearnet.gds
+r21-signoff: $(R21_FLOW)/hearnet.gds $(R21_DESIGN) $(R21_NETLIST)
 	@failed=; \
 	$(SIGNOFF) run $(R21_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(R21_SIGNOFF_OUT) || failed="$$failed sign-off"; \
 	$(MAKE) r21-fault || failed="$$failed fault"; \
