@@ -318,9 +318,90 @@ It also passed on release 1.0's routed DEF (201,241 cell inputs) in the release 
    FOUND net with several drivers: out_y: u_nand/Y, u_tie/L_LO
    RESULT FAIL driven_bad: 3 findings
 
+Release run of release 2.1
+--------------------------
+
+``make release`` ran in one piece in a fresh clone of commit f5871ab, with build/ linked to an empty folder on a newly booted machine and 8 layout threads.
+It ended after 12,615 s (210 minutes) by the run's own timer with exit code 2, make's own over the signoff target's 1, which named the parts that failed:
+
+.. code-block:: text
+
+   MISS clk_line insertion, func slow: 3.047 ns, limit 3.000 ns
+   FAIL clock-report: exit 1 after 39 s, see build/clk/clock_report.txt
+   MISS clk_line insertion, func slow: 3.047 ns, limit 3.000 ns
+   FAIL clock-report: exit 1 after 45 s, see build/eco/clk/clock_report.txt
+   FAIL eco-signoff: checks
+   SIGNOFF FAIL hearnet_r21 (not signed off): 0 passed; failed: design, bench, ... record; not applicable: lock, rebuilt, levels, faults
+   FAIL r21-signoff: sign-off
+   make[2]: *** [ci.mk:82: power-table] Error 2
+   FAIL signoff: checks eco-signoff r21-signoff tables
+
+- The clock reports of releases 1.0 and 1.1 fail on the specification's 3.0 ns, as in release 2.0's second release run (runs/release_2_0_close.rst); their layouts are frozen.
+- The rehearsal's sign-off failed every check at once, on ``design: there is no file build/r21/design.json``: ``make r21-signoff`` asked only for the rehearsal's GDS, and in the main build the patched copy and its synthesis had been made earlier by other targets. From commit 528ff25 it asks for both.
+- The power table failed because the rehearsal's sign-off run had no power report.
+
+Every other check passed. Verdicts under the release bars:
+
+.. code-block:: text
+
+   SIGNOFF PASS hearnet: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+   SIGNOFF PASS hearnet_eco: 30 passed; not applicable: lock, rebuilt, levels, faults
+   SIGNOFF PASS hearnet_b21: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+
+The lock check was not applicable in this run, which earlier release runs had passed: the clone stood where no locked copy of the limits lies beside it (``there is no ../shared/lock, so nothing was compared``).
+It was run on its own on each configuration in the working checkout, whose signoff/ folder is that of commit f5871ab (``signoff run signoff/NAME.toml --only lock``): it passed on hearnet, hearnet_eco, hearnet_b, hearnet_b21 and hearnet_r21.
+
+Release 2.1's sign-off gave the figures of the main build's run: setup +0.10809 ns, hold +0.022847 ns, power 212.19 mW, wire length 5.9059e+06 um, die aspect 1.3029, 64,930 synthesized cells.
+B's checks printed its listed misses and its met target:
+
+.. code-block:: text
+
+   ok   target hearnet_b21 clk_line insertion, func slow: 2.844 ns, target 2.85 ns
+   LISTED MISS target hearnet_b21 clk_line skew with SRAMs, func slow: 0.508 ns, target 0.50 ns, best 0.507 ns in layout run 64, cause ...
+   clock report: 14 of 14 bars met, 1 of 2 design targets met and 1 listed as missed
+   LISTED MISS target hearnet_b21 hold-only cells of the standard-cell area: 1.791 %, target 1.50 %, best 1.627 % in layout run 61, cause ...
+   hold table: hold-fix cells take 1.791% of the standard-cell area, budget 2.0%
+
+Release 2.1's views were built inside the run with that sign-off run's parasitics at the slow, typical and fast corners, views-check passed 15 of 15, and the views' summary agreed with the clock report within 10 ps on all 22 figures.
+``make density`` passed on releases 1.1 and 2.1 with nothing above a maximum (release 2.1: Metal1 39.72% globally, Metal2 to Metal5 12.98 to 19.78%, each below the 35% minimum that the chip's fill must make up).
+
+Every layout came out byte for byte as recorded (sha256, first 16 digits):
+
+.. code-block:: text
+
+   b96170b47c4d8329  build/flow/7_route.def            release 1.0, layout run 40
+   d85cf8d06d6feb13  build/flow/hearnet.gds
+   69c507df8e677959  build/eco/flow/7_route.def        release 1.1
+   60219eb41e81d346  build/eco/flow/hearnet.gds
+   4085efe327361d0c  build/b21/eco_flow/7_route.def    layout run 64 with its hold ECO
+   f504b62301c0e0a6  build/b21/touchup_flow/7_route.def  release 2.1, layout run 65
+   d4532302ae5189cf  build/b21/touchup_flow/hearnet.gds
+   0467787eb811530f  build/r21/flow/7_route.def        the rehearsal
+   e89b5af8a11bc215  build/r21/flow/hearnet.gds
+
+The rehearsal's DEF is also the one that the main build made at commit b51b58b.
+
+The rehearsal's sign-off ran again in the same clone, brought to commit 528ff25 (``make r21-signoff SIGNOFF_FLAGS=--release R21_SIGNOFF_OUT=build/signoff/release_r21``, 3,809 s), followed by the spares' checks and the tables (``make -k spares-check driven-check r21-net-changes r21-flag-timing r21-flag-timing-bad``, then ``make -k density power-table`` with the release run's folders), each ending with exit code 0:
+
+.. code-block:: text
+
+   PASS  frozen       5 of 5 items passed, 488 s
+   PASS  goals        11 of 11 items passed, 0 s
+   figures: ... synth_cells=64733 ... wire_length_um=5.911e+06 power_mw=212.2 ... setup_slack_ns=0.10792 hold_slack_ns=0.022793 ...
+   SIGNOFF PASS hearnet_r21: 30 passed; not applicable: lock, rebuilt, levels, faults
+   PASS r21-fault: run swap_hold fails in its part hold_waited with a flag that does not hold
+   RESULT PASS release 2.1: every cell input is on a net with exactly one driver
+   RESULT PASS rehearsal: every cell input is on a net with exactly one driver
+   net changes: new 17, gone 0, pins 27, wires 19, same 86970; 63 nets not the same
+   flag timing: into    setup func_slow     0.387 ns through spare_164_sdfrbpq_1_0/D
+   flag timing: into    hold  func_fast     0.417 ns through spare_164_sdfrbpq_1_0/D
+   PASS r21-flag-timing-bad: asked for 1 ns of slack, the flag's timing fails
+
+The power table of all four sign-off runs is runs/power_release_2_1.rst (total 200.060, 200.208, 212.188 and 212.197 mW).
+So every part of ``make release`` has now passed on release 2.1 and the rehearsal, but in two pieces, and the release run as one piece has not ended with exit code 0: releases 1.0 and 1.1 still fail the 3.0 ns insertion bar.
+
 Not run
 -------
 
-- ``make release`` on release 2.1: not run in this session. It would build and sign off releases 1.0, 1.1, 2.1 and the rehearsal under the release bars (about four hours here), and it cannot end with exit code 0 while releases 1.0 and 1.1 read 3.047 ns of clk_line insertion against the 3.0 ns bar at sign-off's extraction (runs/release_2_0_close.rst).
-- ``make signoff`` from a clean checkout with release 2.1 and the rehearsal: not run as one piece; its parts ran in the main build as recorded above.
-- The power table of all four configurations (``make power-table``): the sign-off runs of releases 1.0 and 1.1 were not in the main build; flow/power_table.py ran on release 2.1's sign-off run alone (README, Release 2.1).
+- ``make release`` on commit 528ff25 or later in one piece: not run. It cannot end with exit code 0 while releases 1.0 and 1.1 read 3.047 ns of clk_line insertion against the 3.0 ns bar at sign-off's extraction.
+- ``make signoff`` without the release bars from a clean checkout: not run as one piece since release 2.1 joined it.
