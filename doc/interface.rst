@@ -133,7 +133,7 @@ Hear-Net keeps an expected subband and a frame count, and is either locked or un
 After reset and memory clearing it is unlocked.
 The rules below are applied to every cycle with sb_valid high, in this order.
 
-1. Overrun. A sample that arrives in the cycle right after another cycle with sb_valid high is an overrun, locked or not. It is dropped and counted in OVERRUNS, and the expected subband does not move. Lock is kept.
+1. Overrun. A sample that arrives in the cycle right after another cycle with sb_valid high (a cycle in which sb_valid is ignored does not count) is an overrun, locked or not. It is dropped and counted in OVERRUNS, and the expected subband does not move. Lock is kept.
 2. Unlocked. A sample with sb_block_start high and sb_index 0 locks the input and is accepted as the first sample of a block, provided it arrives 32 cycles or more after the last accepted sample. Any other sample is ignored and not counted. The 32-cycle guard lets every earlier sample be written back before its subband can be read again.
 3. Locked, expected sample. A sample is accepted when sb_index equals the expected subband and sb_block_start is high exactly when the sample is subband 0 of the block's first frame.
 4. Locked, anything else. A sample with another index, a block start in the wrong place, or a missing block start is dropped and counted in INPUT_ERRORS, and the input becomes unlocked. The next block start locks it again.
@@ -182,7 +182,7 @@ Rows of different subbands never interleave.
      - 1 on tap TAPS-1 of a row
    * - 6
      - swap_last
-     - 1 on the last beat of a row when no other row is buffered or marked
+     - 1 on the last beat of a row when no other row is buffered or marked in the cycle before that beat is first offered
    * - 7
      - reserved
      - 0
@@ -204,25 +204,25 @@ Swaps
 
 At a subband's last sample of a block the block makes a decision for that subband (plan, Decision).
 A decision can mark the subband for a swap, or cancel it.
+A decision acts in the 14th cycle after its sample was on the port (the 15th when the sample waits for its slot phase), two cycles before that sample's write-back. A row that a cancel drops still holds its place in that cycle.
 A marked subband's row is taken in the cycle in which the row written back after that same sample arrives, if the two-row buffer has a free place.
 Otherwise the subband stays marked and its row is taken after its next processed sample with a free place, which is usually a frame later.
 The row sent is therefore always the subband's current coefficients at the time it is taken.
 
 The buffer has two places, and the row going out is one of them.
-A row holds its place from the cycle after it is taken until the cycle in which its last beat is first offered, so at most two rows are held at any time.
+A row holds its place from the cycle after it is taken until the cycle before its last beat is first offered, so at most two rows are held at any time.
 A row taken while no other row is held and no hold stands goes straight to the port: its first beat is offered in the cycle after it is taken.
 
 A decision that marks a subband that is already marked leaves the one mark.
 A decision that marks a subband whose row is held, buffered or going out, makes a new mark, so a second row of that subband is taken later from a newer write-back.
 Every mark counts for the sequence number as below.
 
-A cancel (a loss or a retrain) clears the subband's mark and drops its buffered row if that row's first beat has not been offered yet.
+A cancel (a loss or a retrain) clears the subband's mark and drops its buffered rows whose first beat has not been offered.
 A row whose first beat has been offered is always completed.
 
 A row starts in the cycle before its first beat is offered.
-No row starts between the first sample of a block's last frame and the arrival of that frame's subband 63, nor while the input is locked in a block's last frame and subband 63 has not yet been accepted.
+The block-end hold stands from the second cycle after the first sample of a block's last frame is on the port through the second cycle after that frame's subband 63 is, each one cycle later when that sample waits for its slot phase. No row starts while it stands. A sample that unlocks the input ends it: rows may start from the second cycle after that sample is on the port. A held row starts in the first cycle in which no hold stands and no row is going out.
 A row already started continues.
-When the input becomes unlocked, the hold ends.
 With coef_ready high and no earlier row buffered or still going out, the first beat after a block end is offered at most 18 cycles after the cycle in which the block's last sample was on the port.
 When a row is held and may start while another row is going out, its first beat is offered in the cycle after the other row's last beat is taken, so coef_valid stays high between the two rows.
 
@@ -251,7 +251,7 @@ Everything else goes on as under the block-end hold:
 
 * Decisions are made, and marks collect.
 * Rows are taken from the coefficient write-back while a place is free, each with the sequence number current when it is taken. No row goes straight to the port.
-* A loss or retrain clears the subband's mark and drops its buffered row, which has not started.
+* A loss or retrain clears the subband's mark and drops its buffered rows, none of which has started.
 * A row that started before SWAP_HOLD took hold is completed, beat by beat as coef_ready allows, whatever happens to its subband's decisions.
 * STATUS bit 2 (swap busy) stays 1 while a row is held or a subband is marked, and ROWS_SENT counts only rows completed at the port.
 * The input, the adaptation and the counters are not affected, and the block still takes one sample every two cycles.
@@ -328,7 +328,7 @@ Only these changes are made on the way through:
 
 * A request (opcode 0x01 or 0x02) with a hop count other than 0 is forwarded with the hop count decreased by one.
 * A request with hop count 0 is executed by this node. It leaves with the opcode changed to its response (0x81 or 0x82), the status filled in, and, for a read, the data replaced by the register value. A write response keeps the written data.
-* Any other opcode with hop count 0 leaves as opcode 0x83 with status 0x03. With another hop count it is forwarded with the hop count decreased by one.
+* Any opcode that is neither a request nor a response, with hop count 0, leaves as opcode 0x83 with status 0x03. With another hop count it is forwarded with the hop count decreased by one.
 * A response (opcode 0x81, 0x82 or 0x83) is forwarded unchanged. Only one node on the ring can therefore act on a packet.
 
 .. list-table:: Status
@@ -351,7 +351,7 @@ A request is carried across to clk_line when its last byte has arrived, and the 
 A node serves one access at a time.
 A packet spacing of one idle cycle always leaves enough time, so busy is only seen if clk_line is much slower than specified.
 Read data is replaced only when the status is 0x00.
-The node also answers 0x01 for 64 clk_ring cycles after it sees the clk_line reset end, so that even a very short line reset is seen by the ring.
+A request is answered 0x01 when it would be carried out before memory clearing has ended (Resets). The clk_line side reports itself up to the ring node 64 clk_line cycles after its reset ends, so even a very short line reset is seen by the ring.
 ring_out_data is 0 between packets.
 
 Registers
@@ -438,6 +438,7 @@ All registers are in the clk_line domain and take their reset values while rst_l
 The decision registers (DECIDE and STEP) are copied at each block's first accepted sample, and every decision of that block uses the copy.
 A write at a block end therefore takes effect one block later, whichever way the write and the block end meet.
 ADAPT_EN takes effect from the next sample that reaches the update, so a write in mid-frame can leave part of that frame adapted.
+Every register write has a write cycle, as for CTRL (Swap hold). A sample takes ADAPT_EN, and a block's first sample takes DECIDE and STEP, as they stand in the second cycle after it is on the port (the third when it waits for its slot phase). A block takes BLOCK_FRAMES as it stands in the cycle after its first sample is on the port.
 
 Statistics snapshot
 ~~~~~~~~~~~~~~~~~~~
@@ -445,6 +446,7 @@ Statistics snapshot
 A statistics row can only be read while its subband passes.
 A write to SNAP_CTRL stores the subband and clears the valid bit.
 When the subband's next sample is processed, the row read for it is copied into SNAP_DATA0 to SNAP_DATA7, and then the valid bit is set.
+That is the first sample of the subband on the port from the fifth cycle before the write cycle on (the sixth when it waits for its slot phase).
 The snapshot therefore holds the subband's statistics as they stood after its previous processed sample.
 All eight words therefore come from the same sample.
 While the input is stopped the valid bit stays low, and all other registers still answer.
@@ -463,6 +465,8 @@ While rst_line_n is low, and during the 256 cycles of memory clearing after it i
 * Pending marks, buffered rows and counters are cleared. A row being sent is abandoned without its remaining beats.
 * A ring request for this node is answered with status 0x01 (not ready). Forwarding of other packets goes on.
 * After clearing, STATUS.ready is set and the input waits, unlocked, for a block start.
+
+Memory clearing ends with the 258th rising edge of clk_line at which rst_line_n is high. From that edge STATUS.ready is 1 and samples meet the input rules.
 
 An access that the clk_line side has already taken when rst_line_n falls completes normally if it was taken before the reset reaches the registers; otherwise it is lost and answered with status 0x01.
 Either way the register file is then reset, so the result of a write in that window does not survive.

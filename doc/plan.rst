@@ -221,6 +221,7 @@ If retrain is 1, the win count is cleared, step becomes STEP_FAST, and the subba
 Otherwise step moves one towards STEP_SLOW (up by one if below it, down by one if above it), and then, if win is 1, the win count goes up by one, and when it reaches or passes SWAP_BLOCKS (0 acts as 1) the subband is marked and the count is cleared.
 If win is 0, the win count is cleared and the subband's mark is cancelled.
 Samples other than block-end samples leave step and the win count as they are.
+The block-end sample's own update uses the step held before its decision.
 
 The jump test needs 16 blocks of history, so it is off in the first 16 blocks after reset.
 After clearing, step is 0, so the first blocks adapt fast and then settle at STEP_SLOW.
