@@ -43,8 +43,13 @@ reason = "lockup latches where a scan chain passes from the clk_ring tree to the
 # Crossings between clk_line and clk_ring, and the asynchronous resets
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_regs.ack_toggle", "u_regs.line_up", "u_ring_node.req_toggle"]
-reason = "request and acknowledge toggles, and the line side's ready level, each through a two-stage hn_sync"
+from = ["u_regs.ack_toggle", "u_ring_node.req_toggle"]
+reason = "request and acknowledge toggles, each through a two-stage hn_sync and then a third register (req_late, ack_late) ahead of the edge compare"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_regs.line_up", "u_ring_node.ring_up"]
+reason = "each side's up level, through a two-stage hn_sync on the other side (u_ring_node.u_line_up_sync, u_regs.u_ring_up_sync) reset by that side's own reset. The copy takes two stages and the toggle it guards three, so the other side's reset is seen no later than the toggle change it causes. On the line side the copy of ring_up only gates the taking of a request and, while it reads down, sets req_seen and ack_toggle to the request toggle's copy; on the ring side the copy of line_up gates the launch of a request and the taking of an acknowledge and, while it reads down, holds req_toggle at 0, sets ack_seen to the acknowledge toggle's copy and answers a pending access not ready"
 
 [[crossing]]
 scheme = "reset"
@@ -59,11 +64,6 @@ to = ["u_rst_ring_sync.sync_meta", "u_rst_ring_sync.sync_out"]
 reason = "outside reset pin, asserted asynchronously and released through the ring reset synchroniser"
 
 [[crossing]]
-scheme = "reset"
-from = ["u_ring_node.ring_up"]
-reason = "the ring side's up level resets the line side's request synchronisers, so a ring reset blocks requests and realigns the toggles"
-
-[[crossing]]
 scheme = "qualified"
 from = ["u_regs.ack_rdata", "u_regs.ack_status"]
 to = ["u_ring_node.response_data", "u_ring_node.response_status"]
@@ -75,10 +75,10 @@ from = ["u_ring_node.req_addr", "u_ring_node.req_wdata", "u_ring_node.req_write"
 to = ["u_regs.cmd_addr", "u_regs.cmd_low", "u_regs.cmd_thresh", "u_regs.cmd_write"]
 reason = "request held on the ring side until the line side takes it on the request toggle's synchroniser output"
 
-# Registers that synthesis joined or renamed
+# Registers whose names in the RTL do not pair with the netlist's
 [[retimed]]
-registers = ["u_ring_node.*"]
-reason = "synthesis joins the ring node's equal delay-line registers (stage_fill into stage_data, out_word and out_index into the stage registers), so their names no longer pair with the RTL's; the equivalence checker proves the netlist equal to the RTL (make equiv)"
+registers = ["u_ring_node.stage_data", "u_ring_node.stage_frame", "u_ring_node.stage_fill", "u_ring_node.hop", "u_ring_node.opcode"]
+reason = "the ring node's delay line: the RTL comparison numbers its arrays stage_data, stage_frame and stage_fill, declared [2:14], from 0 and takes two stage_data entries under the names of the hop and opcode nets that they drive, while synthesis keeps every one of these registers under its declared stage number, so the names do not pair. Only these registers are listed: the crossing's handshake and synchroniser registers pair by name"
 
 # Counters that hold at 0xFFFF
 # Run saturate plays 3.3 million line cycles, about five minutes for each start at gate level, so
