@@ -737,6 +737,12 @@ Sign-off runs
      - +0.108 / +0.023
      - none
      - release_2_1.rst
+   * - 9
+     - release 2.1, layout run 65, rebuilt byte for byte in the main build, with the ring node's narrowed entries (configuration of commit ff301c0)
+     - PASS, 30 passed, record compared
+     - +0.108 / +0.023
+     - none
+     - signoff_run9.rst
 
 Release 2.0's sign-off runs are recorded in runs/release_2_0.rst and runs/release_2_0_close.rst,
 not in this table.
