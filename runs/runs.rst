@@ -743,6 +743,12 @@ Sign-off runs
      - +0.108 / +0.023
      - none
      - signoff_run9.rst
+   * - 10
+     - releases 1.0 and 1.1 (runs 40 and 41) and the metal-only rehearsal, rebuilt byte for byte in the main build, at commit a81644f; sign-off command alone
+     - PASS for each: 30, 31 and 31 passed, record compared
+     - +0.157 / +0.063, +0.157 / +0.063 and +0.108 / +0.023
+     - none
+     - signoff_run9.rst
 
 Release 2.0's sign-off runs are recorded in runs/release_2_0.rst and runs/release_2_0_close.rst,
 not in this table.

@@ -123,6 +123,11 @@ rehearsal (1,207 of 33,373, none in the ring node), and ``--only crossings`` on 
 2.0's configuration carries the same change and was not run: its layout is built from its own
 release commit. None of these is a whole run.
 
+Release 1.0's run 40 (DEF b96170b47c4d8329..., GDS d85cf8d06d6feb13...), release 1.1's run 41
+(DEF 69c507df8e677959..., GDS 60219eb41e81d346...) and the rehearsal (DEF 0467787eb811530f...,
+GDS e89b5af8a11bc215...) were rebuilt in this build with the same hashes as in release 2.1's
+release run.
+
 The whole run
 -------------
 
@@ -155,3 +160,35 @@ two listed misses printed (skew with the SRAMs 0.508 ns against 0.50 ns, hold-on
 against 1.5%), and the views' summary agreed 22 of 22 figures with this run's parasitics.
 
 Not run here: the release bars, and whole runs of the other configurations.
+
+Sign-off run 10: the other configurations
+-----------------------------------------
+
+After run 9, the sign-off command alone (``signoff run signoff/NAME.toml -j 4``, no release bars,
+no --record, no project checks) ran once on each of the other configurations with a layout in this
+build, one after the other, in the main build at commit a81644f, with a CI run in a clean clone
+beside the first of them:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Configuration
+     - Verdict
+     - Time
+     - Points left to random cycles
+   * - release 1.0 (layout run 40)
+     - SIGNOFF PASS, 30 passed
+     - 2,581 s
+     - 1,207 of 33,367, none in the ring node
+   * - release 1.1 (layout run 41, frozen included)
+     - SIGNOFF PASS, 31 passed
+     - 2,613 s
+     - 1,208 of 33,370, none in the ring node
+   * - metal-only rehearsal (frozen included)
+     - SIGNOFF PASS, 31 passed
+     - 3,606 s
+     - 1,207 of 33,373, none in the ring node
+
+The crossing and RTL checks passed in each, and the record check compared each run's figures with
+runs/signoff.csv and passed. Release 2.0's configuration was not run, and none of these runs used
+the release bars. ``make signoff`` and ``make release`` were not run in one piece.
